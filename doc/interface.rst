@@ -1,0 +1,542 @@
+Gusli-CAL interface
+===================
+
+Gusli-CAL is seen from outside through five port groups: the capture inputs of the four receive
+channels, the RF control outputs and alarm, the APB3 slave, the clock, reset and monitor ports,
+and the scan ports. This note gives what is seen at each, fully enough to verify the block from
+its ports. Numbers that verification needs are given here once. The FFT arithmetic and the
+analysis definitions that the results depend on are in the plan.
+
+Ports
+-----
+
+All ports are single-bit or packed vectors. Every input is asynchronous to every clock except
+where a clock is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_fast``
+     - in
+     - 1
+     - own
+     - Digital PLL clock, 900 MHz. Main core clock.
+   * - ``clk_safe``
+     - in
+     - 1
+     - own
+     - Safety-monitor PLL clock, 400 MHz. Core clock in MON and after reset.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low.
+   * - ``mon_req``
+     - in
+     - 1
+     - async
+     - Request to run the core on ``clk_safe``.
+   * - ``mon_ack``
+     - out
+     - 1
+     - clk_safe
+     - High while the core runs on ``clk_safe``.
+   * - ``clk_cap``
+     - in
+     - 1
+     - own
+     - Forwarded capture clock, 160 MHz.
+   * - ``cap_rst_n``
+     - in
+     - 1
+     - async
+     - Capture-side reset, active low.
+   * - ``cap_valid[3:0]``
+     - in
+     - 4
+     - clk_cap
+     - Sample valid, one bit per channel.
+   * - ``cap_i0[15:0]`` .. ``cap_i3[15:0]``
+     - in
+     - 16 each
+     - clk_cap
+     - In-phase sample, two's complement.
+   * - ``cap_q0[15:0]`` .. ``cap_q3[15:0]``
+     - in
+     - 16 each
+     - clk_cap
+     - Quadrature sample, two's complement.
+   * - ``rf_nco_freq[23:0]``
+     - out
+     - 24
+     - core
+     - NCO frequency word of the test tone.
+   * - ``rf_phase_code[7:0]``
+     - out
+     - 8
+     - core
+     - Loopback phase code, 360/256 degrees a step.
+   * - ``rf_update``
+     - out
+     - 1
+     - core
+     - One core cycle high when the two words above change.
+   * - ``rf_trim_addr[7:0]``
+     - out
+     - 8
+     - core
+     - Trim register address.
+   * - ``rf_trim_data[15:0]``
+     - out
+     - 16
+     - core
+     - Trim value.
+   * - ``rf_trim_we``
+     - out
+     - 1
+     - core
+     - One core cycle high for each trim write.
+   * - ``alarm``
+     - out
+     - 1
+     - core
+     - Pass/fail alarm, high after a failed measurement.
+   * - ``pclk``
+     - in
+     - 1
+     - own
+     - APB clock, 100 MHz.
+   * - ``apb_presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low.
+   * - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``
+     - in
+     - 
+     - pclk
+     - APB3 request.
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 
+     - pclk
+     - APB3 response.
+   * - ``scan_clk``
+     - in
+     - 1
+     - own
+     - Scan shift clock, 100 MHz, used only with ``test_mode`` high.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Test mode. Every flop then runs on ``scan_clk``. Low in functional use.
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - Scan shift enable. Low in functional use.
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     - scan_clk
+     - Scan chain inputs.
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - scan_clk
+     - Scan chain outputs, low while ``test_mode`` is low.
+
+The RF outputs change only in the core cycle in which their strobe is high and hold their value
+otherwise. ``rf_nco_freq``, ``rf_phase_code``, ``rf_trim_addr`` and ``rf_trim_data`` are 0 after
+reset, and every strobe and ``alarm`` are low from reset flops, before any microword has run.
+
+Capture interface
+-----------------
+
+Each channel delivers one sample per ``clk_cap`` cycle in which its ``cap_valid`` bit is high.
+The front end is expected to deliver a sample in every cycle.
+
+A frame counter counts ``clk_cap`` cycles modulo 512. It is never gated and is cleared only by
+``cap_rst_n``. The sample presented in the cycle in which the counter reads 0 is the frame start.
+After ``cap_rst_n`` is released, the counter reads 0 in the third rising edge of ``clk_cap`` at
+which ``cap_rst_n`` is sampled high, and counts up by one at each rising edge after that. A
+capture takes 512 consecutive samples of every channel starting at a frame start, so the first
+captured sample of every channel is taken in the same ``clk_cap`` cycle. Sample m of the capture
+(m = 0 to 511) is the sample of frame count m.
+
+A capture starts at the first frame start that enters the capture FIFO after the capture was
+armed in the core. Samples before it are discarded. A channel whose sample is missing (valid
+low) in a cycle of the capture has a capture fault. So does a FIFO that is full when a sample
+arrives, and a ``cap_rst_n`` that is asserted during the capture. A sample lost to a full FIFO
+is counted in DROP_COUNT. After a fault the capture of that channel restarts from sample 0 at
+the next frame start, so a captured sample never moves to another index. The capture is done
+when every channel holds 512 samples.
+
+RF control interface
+--------------------
+
+The frequency word selects the test tone. A word of k x 2^15 puts the tone in FFT bin k. The
+analysis takes the tone bin of a step from bits 23:15 of the word. The phase code p turns the
+loopback by p x 360/256 degrees. The expected tone phase of a step is p x 256 in the phase units
+of the results (65,536 units a turn).
+
+Trim writes are issued by the microprogram (the TRIM operation), one per strobe, in the order
+of the microprogram.
+
+APB interface
+-------------
+
+The slave follows APB3. Every access waits (``apb_pready`` low) while its request crosses to
+the core and back. The address is a byte address, and ``apb_paddr[1:0]`` is ignored. Every
+register is 32 bits wide. An access that ends with ``apb_pslverr`` high has no side effect,
+except for the time-out described below.
+
+.. list-table:: Address map
+   :header-rows: 1
+
+   * - Address
+     - Contents
+   * - 0x000 to 0x03F
+     - Control and status registers
+   * - 0x040 to 0x7FF
+     - Reserved, PSLVERR
+   * - 0x800 to 0xBFF
+     - Limits and trims RAM, 256 words of 32 bits (word = paddr[9:2])
+   * - 0xC00 to 0xFFF
+     - Results RAM, 128 words of 64 bits (word = paddr[9:3], low half at paddr[2] = 0)
+
+.. list-table:: Control and status registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - [0] RUN (write 1: leave HALT at ENTRY, reads 0), [1] HALT (write 1: enter HALT, reads 0),
+       [2] MON (1: run the core on clk_safe), [3] START (write 1: raise the start request,
+       reads the pending request), [4] ALARM_CLR (write 1: clear the alarm, reads 0),
+       [5] FAULT_CLR (write 1: clear FAULT and DROP_COUNT, reads 0), [15:8] ENTRY (microprogram
+       entry address), [23:16] BAND (half width of the tone exclusion band in bins)
+   * - 0x004
+     - STATUS
+     - RO
+     - 
+     - [0] HALTED, [1] ON_SAFE (core on clk_safe, as mon_ack), [2] FAST_LOST, [3] SAFE_LOST,
+       [4] CAPTURE_BUSY, [5] FFT_BUSY, [6] ANALYSIS_BUSY, [7] ALARM, [8] FAULT (sticky capture
+       fault), [9] FAIL (compare failed flag), [10] START (pending start request),
+       [23:16] micro-PC, [31:24] ERROR count of refused microprogram and coefficient accesses
+       (saturating)
+   * - 0x008
+     - FFT_CYCLES
+     - RO
+     - 0
+     - [15:0] core cycles of the last FFT, from its first read to its last write-back
+   * - 0x00C
+     - DROP_COUNT
+     - RO
+     - 0
+     - [15:0] dropped capture samples of all channels, saturating
+   * - 0x010
+     - EXPONENT
+     - RO
+     - 0
+     - Block exponent of the last FFT: [4:0] channel 0, [12:8] channel 1, [20:16] channel 2,
+       [28:24] channel 3
+   * - 0x014
+     - STEP_COUNT
+     - RO
+     - 0
+     - [15:0] completed analyses since reset
+   * - 0x020
+     - RAM_ADDR
+     - RW
+     - 0
+     - [7:0] word address of the indirect RAM port, [9:8] RAM (0 microprogram, 1 twiddle,
+       2 window; 3 is refused)
+   * - 0x024
+     - RAM_DATA_LO
+     - RW
+     - 
+     - Write: low half of a microprogram word, or a whole twiddle or window word, which is then
+       written. Read: reads the RAM word and returns its low half.
+   * - 0x028
+     - RAM_DATA_HI
+     - RW
+     - 
+     - Write: high half of a microprogram word, then written with the low half last written.
+       Read: the high half of the word last read through RAM_DATA_LO.
+
+Other offsets in 0x000 to 0x03F answer PSLVERR. A microprogram word is written by a write of
+RAM_DATA_LO followed by a write of RAM_DATA_HI. RAM_ADDR[7:0] counts up by one after each write
+that writes a RAM word and after each read of RAM_DATA_LO.
+
+The microprogram RAM answers only while the sequencer is in HALT, and the twiddle and window RAMs
+only while no FFT runs or waits to run. An access that is refused ends with PSLVERR, writes
+nothing, does not move RAM_ADDR and counts in STATUS.ERROR.
+
+Results RAM reads
+~~~~~~~~~~~~~~~~~
+
+A read of the low half of a result word (paddr[2] = 0) returns bits 31:0 and copies bits 63:32
+of the same word into a holding register in the same RAM read. A read of the high half returns
+the holding register. A 64-bit result read as low half then high half is therefore never torn,
+whatever the sequencer writes in between. Writes to the results RAM answer PSLVERR.
+
+Limits and trims RAM
+~~~~~~~~~~~~~~~~~~~~
+
+The limits and trims RAM is read and written at any time. APB and the sequencer share it, and
+the results RAM, through an arbiter that alternates priority between the two. An APB access
+waits at most two core cycles after it reaches the core. When an APB write and a sequencer read
+of the same word meet in one cycle, the order is free: the sequencer reads either the old or the
+new value.
+
+Accesses during a clock switch, a reset or a stopped core clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every APB access goes to the core domain. If no answer arrives within 64 ``pclk`` cycles of the
+access phase (the core clock is stopped, or the core is in reset), the access ends with
+PSLVERR. A write that timed out may still take effect once the core clock runs. Its answer is
+discarded. Until that answer has come back, or a reset of either side has cleared the handshake,
+every further access ends with PSLVERR in its first access cycle, with no side effect. An
+access during a switch between clk_fast and clk_safe waits for the switch and completes
+normally.
+
+While the core is in reset, every access ends with PSLVERR and has no side effect. While
+``apb_presetn`` is low, ``apb_pready`` is high and ``apb_pslverr`` low, and the request is
+ignored.
+
+Resets
+------
+
+Every flop is reset synchronously. Each reset port is synchronized into each clock domain that
+it clears by two flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_n``
+     - The core: sequencer (enters HALT), FFT, analysis, capture read sides, registers, clock
+       select request (clk_safe selected), clock monitors. Not the RAM contents.
+     - 16 cycles of clk_safe (40 ns)
+   * - ``cap_rst_n``
+     - Frame counter, capture FIFO write sides. Sets the capture fault of a running capture.
+     - 8 cycles of clk_cap (50 ns)
+   * - ``apb_presetn``
+     - APB slave and its handshake to the core. A pending core access completes in the core
+       and its answer is discarded.
+     - 8 cycles of pclk (80 ns)
+
+A reset of one domain alone leaves the other domains running:
+
+- ``rst_n`` alone: the core is cleared as above. The capture FIFOs are emptied from both sides.
+  APB accesses end with PSLVERR until the core has left reset.
+- ``cap_rst_n`` alone: the FIFOs are emptied and the frame counter restarts. A capture in
+  progress gets a capture fault and restarts at the next frame start after the reset. Samples
+  offered during the reset are ignored and not counted.
+- ``apb_presetn`` alone: the APB slave is idle and answers no access until the reset ends. The
+  core is not affected.
+
+The minimum lengths cover the two synchronizer stages of every domain that a reset clears, the
+partner domain's synchronized reset for the FIFOs and the handshake, and the clock-gate
+latency, each counted in cycles of that domain's slowest clock with a margin of two.
+The core reset length is counted in clk_safe cycles because the core runs on clk_safe
+during and after reset.
+
+Clock selection
+---------------
+
+After ``rst_n`` the core runs on ``clk_safe``. It moves to ``clk_fast`` once ``clk_fast`` has been
+seen running and neither ``mon_req`` nor CTRL.MON is set, and back to ``clk_safe`` when either is
+set or ``clk_fast`` stops. A switch stops the core clock for a few cycles of each clock (break
+before make). ``mon_ack`` is high while the core runs on ``clk_safe``. A source is taken as
+stopped when the other clock sees no edge of it for 8 cycles of its own. If ``clk_safe`` stops
+while the core runs on it and ``clk_fast`` is running, the core moves to ``clk_fast``.
+
+Microprogram
+------------
+
+The sequencer executes 64-bit microwords from the microprogram RAM. The format follows the
+split of datapath and control automaton with forced addressing (Processor module design,
+section 3.1): each microword carries its operation fields, a condition select X and a next
+address B.
+
+.. list-table:: Microword fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - B
+     - Next address
+   * - 11:8
+     - X
+     - Condition select. With X = 0 the next address is B, otherwise B plus the condition (0 or 1).
+   * - 15:12
+     - OP
+     - Operation
+   * - 17:16
+     - CH
+     - Channel of an analysis field
+   * - 21:18
+     - SRC
+     - Operand source
+   * - 27:22
+     - SH
+     - Shift amount
+   * - 35:28
+     - ADR
+     - Limits RAM word, or results RAM word (bits 34:28)
+   * - 36
+     - IND
+     - 1: use the pointer register PTR in place of ADR, and add one to PTR afterwards
+   * - 63:37
+     - IMM
+     - Immediate value, 27 bits
+
+.. list-table:: Operations
+   :header-rows: 1
+
+   * - OP
+     - Name
+     - Action
+   * - 0
+     - NOP
+     - None
+   * - 1
+     - HALT
+     - Enter HALT
+   * - 2
+     - STEP
+     - Read limits word L. Drive rf_nco_freq = L[23:0], rf_phase_code = L[31:24], pulse rf_update.
+   * - 3
+     - CAPTURE
+     - Wait until no capture or FFT runs or waits, then arm a capture of all four channels. The
+       tone bin (rf_nco_freq[23:15]), the phase code and CTRL.BAND are latched for this capture.
+       Clears the capture-fault condition.
+   * - 4
+     - LOAD
+     - ACC = operand
+   * - 5
+     - SUB
+     - ACC = ACC - operand (64 bits, wrapping)
+   * - 6
+     - ABS
+     - ACC = absolute value of ACC[15:0] read as a signed 16-bit number
+   * - 7
+     - SHL
+     - ACC = ACC shifted left by SH, plus twice the exponent of channel CH if IMM[0] is 1;
+       all ones if a one is shifted out
+   * - 8
+     - CMPGT
+     - FAIL = FAIL or (ACC > operand shifted left by SH)
+   * - 9
+     - CMPLT
+     - FAIL = FAIL or (ACC < operand shifted left by SH)
+   * - 10
+     - STORE
+     - Results word = ACC
+   * - 11
+     - TRIM
+     - rf_trim_addr = IMM[7:0], rf_trim_data = ACC[15:0], pulse rf_trim_we
+   * - 12
+     - ALARM
+     - alarm = alarm or FAIL
+   * - 13
+     - SET
+     - IMM[26:24] = 0: LOOP = IMM[7:0]; 1: TIMER = IMM[15:0]; 2: PTR = IMM[7:0]; 3: FAIL = 0
+   * - 14
+     - DEC
+     - LOOP = LOOP - 1 if LOOP is not 0
+   * - 15
+     - NOP
+     - None
+
+All comparisons and the subtraction are unsigned on 64 bits. Operands are zero-extended.
+
+.. list-table:: Operand sources (SRC)
+   :header-rows: 1
+
+   * - SRC
+     - Operand
+   * - 0
+     - Tone power of channel CH
+   * - 1
+     - Tone phase of channel CH
+   * - 2
+     - Largest spur power of channel CH
+   * - 3
+     - Bin of the largest spur of channel CH
+   * - 4
+     - Noise-floor sum of channel CH
+   * - 5
+     - Block exponent of channel CH
+   * - 6
+     - Expected phase of the analysed step (phase code x 256)
+   * - 7
+     - Tone bin of the analysed step
+   * - 8
+     - Limits word (ADR or PTR)
+   * - 9
+     - IMM
+   * - 10
+     - Results word (ADR or PTR)
+   * - 11 to 15
+     - 0
+
+The analysis fields are those of the last completed analysis. They keep their values until the
+next analysis completes.
+
+.. list-table:: Conditions (X)
+   :header-rows: 1
+
+   * - X
+     - Condition
+   * - 0
+     - None, next address B
+   * - 1
+     - Start request pending (CTRL.START). Cleared when a microword finds it set.
+   * - 2
+     - Capture done. Set when an armed capture completes, cleared when a microword finds it set.
+   * - 3
+     - Capture fault in the current capture. Cleared by CAPTURE.
+   * - 4
+     - FFT done. Set when an FFT completes, cleared when a microword finds it set.
+   * - 5
+     - Analysis done. Set when an analysis completes, cleared when a microword finds it set.
+   * - 6
+     - FAIL
+   * - 7
+     - LOOP is 0
+   * - 8
+     - TIMER is 0 (TIMER counts down once a core cycle)
+   * - 9
+     - Always 1
+   * - 10 to 15
+     - Always 0
+
+A microword whose next address is its own address and whose condition is 0 is the waiting
+state: the sequencer holds it in the microword register and does not read the microprogram RAM
+until the condition is 1. The order of operations of one microword is: the operation, then the
+next address from the condition as it stood before the operation.
+
+In HALT the sequencer fetches nothing, holds a no-op and drives no strobe. CTRL.RUN leaves HALT
+at CTRL.ENTRY. CTRL.HALT, a HALT operation or ``rst_n`` enters HALT. CTRL.RUN outside HALT and
+CTRL.HALT in HALT are ignored.
+
+A microword takes a fixed number of core cycles, at most four.

@@ -313,9 +313,10 @@ every further access ends with PSLVERR in its first access cycle, with no side e
 access during a switch between clk_fast and clk_safe waits for the switch and completes
 normally.
 
-While the core is in reset, every access ends with PSLVERR and has no side effect. While
-``apb_presetn`` is low, ``apb_pready`` is high and ``apb_pslverr`` low, and the request is
-ignored.
+While the core is in reset, every access ends with PSLVERR and has no side effect. While the APB
+side is in reset (``apb_presetn`` low, and the two ``pclk`` cycles of its synchronizer after the
+release), every access ends in its first access cycle with PSLVERR and has no side effect. The
+first access that starts after that completes normally.
 
 Resets
 ------
@@ -467,7 +468,13 @@ address B.
      - NOP
      - None
 
-All comparisons and the subtraction are unsigned on 64 bits. Operands are zero-extended.
+All comparisons and the subtraction are unsigned on 64 bits. Operands are zero-extended. The
+shifted operand of a compare is cut to 64 bits. SHL shifts by SH plus, with IMM[0], twice the
+exponent, and gives all ones if any one bit would pass bit 63. ABS of -32,768 is 32,768. SET with
+IMM[26:24] from 4 to 7 does nothing. TIMER counts down from the cycle after the SET. With IND the
+limits address is PTR[7:0] and the results address PTR[6:0]; PTR goes up by one once for every
+executed microword with IND set, except SET PTR, whose value wins. FAIL is cleared only by SET
+(and by ``rst_n``), not by RUN.
 
 .. list-table:: Operand sources (SRC)
    :header-rows: 1
@@ -499,8 +506,10 @@ All comparisons and the subtraction are unsigned on 64 bits. Operands are zero-e
    * - 11 to 15
      - 0
 
-The analysis fields are those of the last completed analysis. They keep their values until the
-next analysis completes.
+The analysis fields are those of the last completed analysis, including the block exponent of
+the FFT that it read, the tone bin and the expected phase. They keep their values until the next
+analysis completes, and read 0 before the first. The expected phase is the phase code times 256
+on 16 bits. CH does not apply to sources 6 and 7.
 
 .. list-table:: Conditions (X)
    :header-rows: 1
@@ -530,10 +539,16 @@ next analysis completes.
    * - 10 to 15
      - Always 0
 
-A microword whose next address is its own address and whose condition is 0 is the waiting
-state: the sequencer holds it in the microword register and does not read the microprogram RAM
-until the condition is 1. The order of operations of one microword is: the operation, then the
-next address from the condition as it stood before the operation.
+A microword whose next address is its own address and whose selected condition is 0 is the
+waiting state: the sequencer holds it in the microword register and does not read the
+microprogram RAM until the condition is 1. Its operation runs once, when the word is entered;
+while it is held only the condition is looked at again. The next address is taken from the
+condition as it stood before the operation of the same microword. A condition that is cleared
+when found (1, 2, 4, 5) is cleared by every microword that selects it and finds it set, waiting
+or not. Events are not counted: two events before one find merge into one, and an event in the
+same cycle as a find leaves the flag set. CAPTURE clears the capture-fault condition only. A
+capture that had a fault completes after its restart and sets capture done, and its FFT and
+analysis run as usual. A microword with X = 0 and B equal to its own address never ends.
 
 In HALT the sequencer fetches nothing, holds a no-op and drives no strobe. CTRL.RUN leaves HALT
 at CTRL.ENTRY. CTRL.HALT, a HALT operation or ``rst_n`` enters HALT. CTRL.RUN outside HALT and

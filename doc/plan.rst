@@ -95,7 +95,9 @@ Software loads the twiddle RAM with wr = round(32767 cos(2 pi t / 512)) and
 wi = round(-32767 sin(2 pi t / 512)), and the window RAM with its window in the same Q15 scale.
 
 Block floating point. While a pass writes its results, each lane finds the peak magnitude
-(the largest absolute value of any real or imaginary part) of what it writes. The shift of the next
+(the largest absolute value of any real or imaginary part of all 512 values, with |-32768| taken
+as 32,768) of what it writes. The peak of pass 0 sets the shift of pass 1, and the peak of pass 9
+is not used. The shift of the next
 pass is h = 2 if the peak is 2^14 or more, h = 1 if it is 2^13 or more, otherwise 0. Every input of
 a butterfly stage is then below 2^13 in magnitude (8,192 at most), so y(a) stays within 16,384 and
 the twiddle product within 23,170: no butterfly stage can saturate, even for a full-scale tone with
@@ -107,7 +109,9 @@ Schedule. A pass issues 256 reads in 256 cycles, and a read reaches its write-ba
 round and saturate with the write). A pass waits for the previous pass to drain, because its first
 reads need the last writes and the new block shift. One FFT therefore takes 10 x (256 + 7) = 2,630
 cycles plus a few cycles of start and finish, within the 2,650-cycle target. FFT_CYCLES counts the
-cycles from the first read of pass 0 to the last write-back of pass 9 inclusive.
+cycles from the first read of pass 0 to the last write-back of pass 9 inclusive: 2,630 when each
+pass issues its first read in the cycle after the previous pass's last write-back. The prefetch
+before the first read and the done pulse after the last write-back are outside the count.
 
 Twiddle and window addresses are known ahead, so both RAMs are read ahead and their words reach
 the four lanes through two register stages, outside the 7-cycle loop.
@@ -124,7 +128,7 @@ For channel c, with X(k) the FFT result at bin k:
 
 - power P(k) = X(k).re^2 + X(k).im^2, 32 bits unsigned.
 - The tone bin kt and the band half-width w are those latched at the start of the capture. The
-  excluded set is bin 0 and every bin whose circular distance to kt, min(|k - kt|, 512 - |k - kt|),
+  excluded set is bin 0 and every bin whose circular distance to kt, ``min(|k - kt|, 512 - |k - kt|)``,
   is w or less.
 - tone power = P(kt).
 - noise-floor sum = the sum of P(k) over the bins outside the excluded set, 41 bits.
@@ -159,3 +163,487 @@ microprogram RAM and the datapath clock are then stopped.
 A typical step program: STEP with the tone of the step, wait a settling time on TIMER, CAPTURE,
 wait for analysis done of the previous step, compare each channel's tone power, phase error, spur
 and noise against limits words, STORE the results, TRIM, ALARM, then loop.
+
+Clocks and modes
+----------------
+
+Every clock comes from its own source, and the sources are asynchronous to one another. Setup
+uncertainty is 3% of each period, and hold uncertainty is 8 ps on every clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name = port)
+     - Period
+     - Setup uncertainty
+     - Clocks
+   * - ``clk_fast``
+     - 1.111 ns
+     - 33 ps
+     - The core in fast, its side of the core mux, the presence monitor of clk_safe
+   * - ``clk_safe``
+     - 2.5 ns
+     - 75 ps
+     - The core in mon and after reset, its side of the core mux, the presence monitor of
+       clk_fast
+   * - ``clk_cap``
+     - 6.25 ns
+     - 188 ps
+     - Frame counter and the write sides of the four capture FIFOs
+   * - ``pclk``
+     - 10 ns
+     - 300 ps
+     - ``apb_regs``
+   * - ``scan_clk``
+     - 10 ns
+     - 300 ps
+     - Every flop in shift
+
+The core clock is a net behind the core mux, not an SDC clock.
+
+Core clock mux
+~~~~~~~~~~~~~~
+
+The core mux has three sources, clk_fast, clk_safe and scan_clk, and each passes its own clock
+gate (ICG). The three gate outputs are joined in one AO221. The clk_fast and clk_safe gate outputs
+each enter an AND pair with a mask input (low masks the source), and the scan_clk gate output
+enters the single OR input. ``test_mode``, which is static in test, opens the scan_clk gate and
+closes the other two. No separate scan mux sits in the core path, so the clock passes only the mux
+gate, the joining cell and a root gate before its tree.
+
+After rst_n the core runs on clk_safe. The select request asks for clk_fast once clk_fast has been
+seen running and neither ``mon_req`` nor CTRL.MON is set, and asks for clk_safe when either is set
+or clk_fast is lost. rst_n resets only the request.
+
+Switching is break-before-make. Each side synchronizes the request and the other side's gate
+enable with two flops of its own clock. The side in use drops its enable first, and the new side
+raises its enable only after it has seen the old enable low. The core clock is stopped for at most
+four cycles of the new clock (10 ns on a switch to clk_safe, 4.4 ns to clk_fast), and the 8-entry
+capture FIFOs take the 1.6 samples that arrive in 10 ns. An RTL assertion checks in every run that
+no two gate enables of the mux are high together.
+
+Presence monitors
+~~~~~~~~~~~~~~~~~
+
+Each of clk_fast and clk_safe is watched by a monitor on the other. A source is lost when its
+monitor sees no edge of it for 8 cycles of the monitoring clock. FAST_LOST and SAFE_LOST in STATUS
+show the two flags. The loss of the source in use is handled by these rules:
+
+- The lost source's gate enable is forced low first. Its mask is applied two monitor cycles
+  later, and the switch then completes without that source's handshake. The delay keeps the mask
+  from cutting a pulse of a clock that is still running, because two monitor cycles (2.2 ns for
+  clk_fast watching clk_safe, 5 ns for clk_safe watching clk_fast) are longer than the high phase
+  of the watched clock (1.25 ns and 0.56 ns), after which its gate output stays low.
+- The mask is released only after the lost clock has toggled with its enable low. The gate then
+  holds a low output, whatever level the clock stopped at, so the release cannot pass a partial
+  pulse.
+- The clk_safe loss flag acts only after clk_fast has been seen running since rst_n. The flag
+  comes from the clk_fast side, which rst_n cannot clear while clk_fast is stopped, and a stale
+  flag would otherwise mask clk_safe and leave the core without a clock.
+
+Modes
+~~~~~
+
+The three modes close on one routed database. The SDC of each mode defines only the port clocks
+and selects the core clock by case analysis on the mask inputs of the joining cell. The gate
+enables of the mux are never set by case analysis, so the clock-gating checks of every mux gate
+and root gate stay in the fast and mon analyses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Core clock
+     - Clocks defined
+     - Case analysis
+   * - ``fast``
+     - clk_fast
+     - clk_fast, clk_safe, clk_cap, pclk
+     - ``test_mode`` 0, ``scan_en`` 0, clk_fast mask input 1, clk_safe mask input 0
+   * - ``mon``
+     - clk_safe
+     - clk_fast, clk_safe, clk_cap, pclk
+     - ``test_mode`` 0, ``scan_en`` 0, clk_fast mask input 0, clk_safe mask input 1
+   * - ``shift``
+     - scan_clk
+     - scan_clk
+     - ``test_mode`` 1, ``scan_en`` 1
+
+Paths from the mask flops into the joining cell are not timed, since the mask pins are held by
+case analysis. This holds because a mask changes only while the masked gate output is low.
+
+Root clock gates and scan muxes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Root clock gates sit right after the core mux, near the die centre. Each is an ICG whose test
+enable is ``scan_en``, so every gate is open in shift. Each enable is the registered enable of its
+unit, ORed with the synchronized reset of its domain, so that a synchronous reset reaches every
+flop behind a closed gate. The gates of units with APB-visible RAMs are also opened by a pending
+APB access to one of those RAMs until it completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Drives
+     - Enable also opened by
+   * - lane 0 to lane 3
+     - core
+     - the lane and its four banks
+     - core reset
+   * - fft_control
+     - core
+     - fft_control, twiddle and window RAMs
+     - core reset, APB access to the twiddle or window RAM
+   * - analysis
+     - core
+     - analysis
+     - core reset
+   * - sequencer datapath
+     - core
+     - sequencer datapath, microprogram, limits and results RAMs
+     - core reset, APB access to one of its RAMs
+   * - FIFO read
+     - core
+     - core sides of the four capture FIFOs and the sample writers
+     - core reset, capture reset synchronized into the core
+   * - FIFO write
+     - clk_cap
+     - clk_cap sides of the four capture FIFOs
+     - capture reset, core reset synchronized into clk_cap
+
+The sequencer wait logic, the register file, the core side of the APB handshake, the gate-enable
+registers, the mux with its monitors, the frame counter and ``apb_regs`` are never gated. They are
+what runs in the idle state.
+
+Every other domain has its own static scan mux, selected by ``test_mode``: clk_cap, pclk, and the
+clk_fast and clk_safe sides of the core mux (their synchronizers and monitors). In shift every
+flop thus shifts on scan_clk, through the core mux or through one of these muxes.
+
+Resets
+------
+
+Every flop is reset synchronously. Each reset port is asynchronous and is synchronized by two
+flops in each clock domain that it clears. The FIFOs and the APB handshake also take the partner
+side's synchronized reset, so one reset alone empties a FIFO or aborts a handshake from both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset port
+     - Synchronized in
+     - Passed on to
+   * - ``rst_n``
+     - clk_fast, clk_safe, core clock
+     - clk_cap (FIFO write sides), pclk (APB handshake)
+   * - ``cap_rst_n``
+     - clk_cap
+     - core clock (FIFO read sides, capture fault)
+   * - ``apb_presetn``
+     - pclk
+     - core clock (APB handshake)
+
+The minimum lengths of the interface note are derived below, in cycles of the slowest clock of
+the domain that the reset clears. The items are added, which gives an upper bound.
+
+- A synchronizer samples an asynchronous reset cleanly only if the reset spans two of its cycles,
+  because one edge can fall on the reset's own edge and resolve either way.
+- A partner side samples the synchronized reset in the same way, so the reset must last two
+  cycles of the partner clock, plus one for a root gate behind it.
+- A root gate passes its first edge one cycle after its enable rises.
+- The core clock can be stopped by a switch for up to four clk_safe cycles, and the core
+  synchronizers see nothing in that time.
+- A margin of two cycles is added to every reset.
+
+.. list-table:: rst_n, in clk_safe cycles of 2.5 ns
+   :header-rows: 1
+
+   * - Item
+     - ns
+     - Cycles
+   * - Core clock stopped by a switch in progress
+     - 10
+     - 4
+   * - Core synchronizer, two stages
+     - 5
+     - 2
+   * - Partner: pclk side of the handshake, 2 pclk cycles (the clk_cap side needs 2 clk_cap
+       cycles and its gate, 18.75 ns)
+     - 20
+     - 8
+   * - Core root gate latency and first clearing edge, inside the partner's time
+     - 
+     - 0
+   * - Margin
+     - 5
+     - 2
+   * - Minimum length
+     - 40
+     - 16
+
+.. list-table:: cap_rst_n, in clk_cap cycles of 6.25 ns
+   :header-rows: 1
+
+   * - Item
+     - ns
+     - Cycles
+   * - clk_cap synchronizer, two stages
+     - 12.5
+     - 2
+   * - FIFO write gate latency
+     - 6.25
+     - 1
+   * - Partner: core read side, 2 clk_safe cycles, its gate and a switch of 4 clk_safe cycles,
+       17.5 ns rounded up
+     - 18.75
+     - 3
+   * - Margin
+     - 12.5
+     - 2
+   * - Minimum length
+     - 50
+     - 8
+
+.. list-table:: apb_presetn, in pclk cycles of 10 ns
+   :header-rows: 1
+
+   * - Item
+     - ns
+     - Cycles
+   * - pclk synchronizer, two stages
+     - 20
+     - 2
+   * - Gate latency (pclk is not gated)
+     - 0
+     - 0
+   * - Partner: core side of the handshake, 2 clk_safe cycles and a switch of 4 clk_safe
+       cycles, 15 ns rounded up
+     - 20
+     - 2
+   * - Margin
+     - 20
+     - 2
+   * - Sum
+     - 60
+     - 6
+
+The sum for apb_presetn is 6 cycles, and the interface note asks for 8, which leaves two cycles
+more than the margin.
+
+clk_fast-side flops (its synchronizers and the monitor of clk_safe) are cleared only while
+clk_fast runs. rst_n with clk_fast stopped therefore leaves them as they were, which is why the
+clk_safe loss flag waits for clk_fast to be seen running.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.3:1, width to height, at 53% starting utilization. The main sizes
+follow from the macros and a cell-area estimate. The first synthesis corrects the estimate.
+
+.. list-table:: SRAM area
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - fakeram7_256x32 (banks, twiddle, window, limits)
+     - 19
+     - 8.36 x 42
+     - 19 x 351.12 = 6,671.28
+   * - fakeram_256x64 (microprogram)
+     - 1
+     - 16.72 x 42
+     - 702.24
+   * - fakeram7_128x64 (results)
+     - 1
+     - 16.72 x 21.6
+     - 361.15
+   * - All
+     - 21
+     - 
+     - 7,734.67
+
+The cell area assumes about 47,000 placed cells, of which about 8,000 are scan flops:
+8,000 x 0.3645 um2 (SDFHx1) = 2,916 um2, and 39,000 other cells at an average of 0.115 um2
+(between a NAND2xp5 and a full adder) = 4,485 um2, about 7,400 um2 in all.
+
+.. list-table:: Core size
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - SRAM and cell area
+     - 7,735 + 7,400 = 15,135 um2
+   * - Core area at 53%
+     - 15,135 / 0.53 = 28,556 um2
+   * - Height, sqrt(28,556 / 1.3)
+     - 148.2 um, 549 rows of 0.27 um = 148.23 um
+   * - Width, 1.3 x height
+     - 192.7 um, 3,568 sites of 0.054 um = 192.67 um
+   * - Free area for cells
+     - 28,560 - 7,735 = 20,825 um2, of which the cells fill 36%
+
+::
+
+   north  [lane 0 banks B0>|<B1 B2>|<B3] [lane 1 banks ...]   [microprogram][results]
+   west   capture FIFOs   butterflies 0, 1   [twiddle][window]   sequencer   east
+   cap_*                  butterflies 2, 3   fft_control         stepper     rf_*, alarm
+                                             analysis            apb_regs
+   south  [lane 2 banks B0>|<B1 B2>|<B3] [lane 3 banks ...]   [limits]
+          apb_*, clocks and resets near the middle, mon_*, scan_*, test_mode
+
+- The banks stand upright in rows along the north and south edges, flush with the core edge. The
+  fakeram pins are all on the left edge on M4, read data at the bottom and address, enables and
+  clock at the top. The banks of a pair face each other across a pin channel of about 12 um,
+  where the lane's bank registers sit. The south row is R0 and MY, and the north row MX and
+  R180, so the clock and address pins of every bank face the centre band.
+- A row holds two lanes: 2 x 2 x (8.36 + 12 + 8.36) = 114.9 um. The north row adds the
+  microprogram and results RAMs (33.4 um) and the south row the limits RAM (8.4 um), 148.3 um
+  and 123.3 um of the 192.7 um width.
+- The two rows take 84 um of the height and leave a centre band of 64 um. The twiddle and window
+  RAMs (42 um tall) stand in it near the die centre with their pins toward fft_control, so the
+  four lanes are about equally far from them. The three sequencer RAMs sit at the east end, near
+  the east outputs and the APB corner.
+- The core mux and the root gates sit near the centre, above the clock ports in the middle of the
+  south edge.
+- Halos and soft blockages keep logic out of the mouths of the pin channels. Macro positions,
+  pins and blockages are found by query in the floorplan scripts.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Pins
+   * - west
+     - capture: ``clk_cap``, ``cap_rst_n``, ``cap_valid``, ``cap_i0`` to ``cap_q3``
+     - 1 + 1 + 4 + 8 x 16 = 134
+   * - east
+     - RF control and ``alarm``
+     - 24 + 8 + 1 + 8 + 16 + 1 + 1 = 59
+   * - south
+     - APB (83), clocks, reset and monitor (5), scan and test (19)
+     - 107
+
+The 134 west pins fit in the 64 um centre band at a pitch of 0.48 um (ten M4 tracks), so none
+needs to sit beside a bank row.
+
+Power grid:
+
+- M1 and M2 rails along the cell rows.
+- M5 and M6 straps, the M5 straps crossing the M4 supply pins of the macros.
+- An M8 and M9 mesh, fed at the M9 pins.
+- Signals are routed on M1 to M7.
+
+The static IR limit is 2.5% of each rail, 17.5 mV at 0.7 V. The SRAMs draw
+19 x 1.5 + 2 x 2.5 = 33.5 mW at 900 MHz in the IR analysis.
+
+Timing budgets
+--------------
+
+The figures are at SS (0.63 V, 100 C), with 5% OCV, and in fast unless noted. The SRAM figures
+rest on a typical-only timing view and are estimates.
+
+.. list-table:: Pipeline stage at 900 MHz
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 1,111
+   * - Setup uncertainty, 3%
+     - -33
+   * - Scan flop clock to QN (SDFHx1)
+     - -85
+   * - Scan flop setup
+     - -25
+   * - OCV on logic and wire, 5% of 850
+     - -43
+   * - OCV on the clock path below the last common point, 10% of about 150
+     - -15
+   * - Local skew
+     - -60
+   * - Left for logic and wire
+     - 850
+
+The butterfly pipeline is split to 850 ps a stage.
+
+- An SRAM read takes 218 ps from clock to output, or 218 x 1.1 = 240 ps with the 10% derate of a
+  typical-only view. The read data is registered next to the bank.
+- The write stage is the tightest. The bank input mux, the hold buffers on the SRAM inputs
+  (about 50 ps of hold at every corner) and 50 x 1.1 = 55 ps of derated SRAM setup come out of
+  the same 850 ps.
+- East output budgets count from the mean clock arrival at the launching registers. In fast
+  they leave 1,111 - 33 - 500 = 578 ps, about 550 ps after OCV, for the flop, buffer and wire, so
+  the launching flops sit by the east edge. In mon they leave 2,500 - 75 - 1,100 = 1,325 ps.
+- Capture inputs are timed against the clk_cap pin. Setup has 6,250 - 188 - 2,800 = 3,262 ps
+  plus the clk_cap insertion, less the flop setup. Hold needs a data delay about equal to the
+  clk_cap insertion, because the minimum input delay is 0.
+- APB inputs have 10,000 - 300 - 4,000 = 5,700 ps and outputs 10,000 - 300 - 4,500 = 5,200 ps.
+
+.. list-table:: Clock insertion from the clk_fast port
+   :header-rows: 1
+
+   * - Stage
+     - ps
+   * - Input buffer
+     - 40
+   * - Mux gate and joining AO221
+     - 70
+   * - Root gate
+     - 32
+   * - Trunk and tree
+     - 180
+   * - All
+     - 322, about 325 against 350
+
+The clk_safe and scan_clk paths into the core have the same structure. The cells from the ports
+to the root gates are SLVT, and the trunk runs on M6 and M7. Skew is at most 80 ps in every
+domain, and the short gated branches near the root are padded to the lanes' length.
+
+Verification
+------------
+
+The reference model in ``model/`` computes the FFT, the block floating point, the analysis and the
+CORDIC exactly as defined above, and runs the microprogram of each case. It writes every case's
+inputs and expected results into ``tests/cases/``. The self-checking testbench drives the ports as
+the interface note gives them and compares results, trims, RF words and alarm with the model. The
+assertion that no two gate enables of the core mux are high together is checked in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - Sustained sweep with a new tone bin and phase code in every step, results read over APB
+       while the sequencer rewrites them, an idle window in the waiting state. Prints
+       ``FIGURE fft_cycles N`` and gives the activity for power.
+   * - ``clock_switch``
+     - FAST to MON and back during a measurement, by ``mon_req`` and by CTRL.MON, results equal
+       to the model.
+   * - ``fast_loss``
+     - clk_fast stopped low and then high during a capture: switch to MON, ``mon_ack``, repeated
+       capture, mask release after clk_fast returns.
+   * - ``reset_alone``
+     - Each reset alone in mid-traffic (rst_n in MON after loading the RAMs, which read back
+       unchanged), and an access in the first cycle after each reset ends.
+   * - ``reset_min``
+     - Every reset at its minimum length, alone and together, from random start states with every
+       gate enable at 0, in each cycle of a transfer between clocks, and power-up with clk_fast
+       stopped.
+   * - ``apb_errors``
+     - Refused and reserved accesses, the 64-pclk time-out with the core clock stopped, PSLVERR
+       on every access until the late answer returns.
+   * - ``fullscale``
+     - Full-scale tone under a rectangular and a Hann window, bit for bit with the model.
+   * - ``capture_fault``
+     - cap_rst_n alone in mid-capture and a missing sample: fault seen, capture repeated by the
+       microprogram, frame alignment kept, DROP_COUNT.
+   * - ``failing``
+     - A step outside its limits: FAIL, alarm, ALARM_CLR, trims.
+   * - ``halt_load``
+     - Microprogram, twiddle and window loaded while halted and idle, refused outside HALT, RUN
+       from ENTRY.

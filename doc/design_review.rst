@@ -1,0 +1,147 @@
+Design review
+=============
+
+The design review of the plan worked concrete cases through it and recomputed its budgets. Every
+finding below has been fixed in the specification, and each names the run that covers it.
+
+.. list-table:: Findings of the design review of the plan
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - After rst_n the sequencer fetches from address 0 of an unloaded microprogram RAM, and the
+       fetched word drives the trim, update and alarm strobes. Because waiting is itself a
+       fetched word, the sequencer never stops and every microprogram write is refused.
+     - high
+     - A HALT state at reset with no fetch and a no-op microword. CTRL.RUN starts at ENTRY, the
+       microprogram is accessed only in HALT, and a self-branching word is held without reading
+       the RAM.
+     - ``halt_load``, four-state reset simulation
+   * - DR-2
+     - clk_fast stops low or high in FAST. Its side of the core mux never moves, so the core
+       clock stays stopped, ``mon_ack`` never rises and core accesses hang. Power-up without
+       clk_fast hangs the same way.
+     - high
+     - The mux starts on clk_safe. A presence monitor on the other clock forces the lost
+       source's enable low and masks its gate output. A core access without an answer in 64
+       pclk cycles ends with PSLVERR.
+     - ``fast_loss``, ``clock_switch``, ``reset_min``
+   * - DR-3
+     - Root gate enables reset to 0, so the logic behind the gates gets no edge during reset
+       and is never cleared. A four-state run hides this, because a 0 to X enable makes an edge.
+     - high
+     - Every root gate enable is ORed with its domain's synchronized reset (both sides' for the
+       FIFO gates). The gate latency counts in every minimum reset length.
+     - ``reset_min``, ``reset_alone``
+   * - DR-4
+     - rst_n alone in MON forces the mux select to FAST. The clk_fast gate opens before the
+       clk_safe gate closes, and the core clock carries pulses below the SRAM minimum period
+       while the RAM write enables are not yet reset, which corrupts loaded RAMs.
+     - high
+     - rst_n resets only the select request, and the enables change only through the
+       break-before-make handshake. An RTL assertion checks that no two enables are high.
+     - ``reset_alone``, the assertion in every run
+   * - DR-5
+     - From the clk_fast port to the north-west bank, four cells in series and long wire give
+       about 380 ps of insertion. Gated branches near the root are about 90 ps shorter than the
+       lanes, and padding them leaves the worst at 380 ps.
+     - high
+     - scan_clk enters the core mux as a third gated source, so no separate scan mux remains.
+       SLVT cells from the ports to the root gates, the north bank row in MX and R180, the trunk
+       on M6 and M7, and padding of the short branches give about 325 ps.
+     - The insertion and skew script on the routed database
+   * - DR-6
+     - With the engine idle, an APB read of a result or a window load goes to a RAM behind a
+       closed root gate, and PREADY stays low. A waiting sequencer would also keep the
+       microprogram port busy.
+     - medium
+     - A pending APB access opens its unit's gate until done. The microprogram answers only in
+       HALT, twiddle and window only while no FFT runs or waits. Limits and results share an
+       arbiter that alternates priority, with at most two core cycles of wait.
+     - ``halt_load``, ``workload``, ``apb_errors``
+   * - DR-7
+     - A full-scale tone in an even bin under a rectangular window shows no growth in the window
+       pass, so pass 1 reads unshifted and a + b saturates. The tone power comes out about 5 dB
+       low, and clipped harmonics win the spur search. A Hann window fails one pass later.
+     - medium
+     - The shift of a pass is taken from the peak of the block just written, so every stage
+       input stays below 2^13.
+     - ``fullscale``
+   * - DR-8
+     - At 900 MHz the next step's tone is set while the current step is analysed. Analysis then
+       excludes the bins of the new tone, reports the real tone as a spur and runs CORDIC on
+       noise.
+     - medium
+     - Tone bin, band and expected phase are latched with the bank pair when its capture is
+       armed, and analysis and compare use that copy.
+     - ``workload``, ``failing``
+   * - DR-9
+     - Software reads the low half of a result, the sequencer rewrites it, and the high half
+       then comes from the new value.
+     - medium
+     - A low-half read copies the high half into a holding register, which the next high-half
+       read returns. The interface specification states the order.
+     - ``workload``
+   * - DR-10
+     - cap_rst_n in mid-capture drops samples that nothing counts, and the sample writer puts
+       later samples at earlier indices. The step is judged on data with a phase step and spurs.
+     - medium
+     - A capture fault set by the synchronized cap_rst_n or a full FIFO is a sequencer
+       condition, so the microprogram repeats the capture. A drop counter is readable.
+     - ``capture_fault``, ``reset_alone``
+   * - DR-11
+     - The stage budget counted 45 ps of flop overhead. A scan flop at SS takes about 85 ps
+       from clock to QN and 25 ps of setup, so a stage has about 850 ps for logic and wire,
+       not 930, and the write stage is the worst.
+     - medium
+     - Every stage is budgeted at 850 ps, and the butterfly pipeline is split to it.
+     - Placed timing at SS in fast (runs/), the routed sign-off run
+
+A later reading of the plan found six more cases.
+
+.. list-table:: Cases found by a later reading of the plan
+   :header-rows: 1
+   :widths: 16 32 30 22
+
+   * - Case
+     - Failing case
+     - Fix
+     - Outcome
+   * - Capture start phase
+     - The tone phase depends on the sample at which a capture happens to start, which nothing
+       controls, and the channels can start on different samples.
+     - An ungated modulo-512 frame counter on clk_cap marks the frame start in the FIFOs. Every
+       capture starts at a frame start, and all channels start on one sample.
+     - Handled in the specification; test: ``workload``, ``capture_fault``
+   * - Reset with clk_fast stopped
+     - rst_n cannot clear the clk_fast side while clk_fast is stopped. A stale clk_safe loss
+       flag from that side masks clk_safe, and the core is left without a clock.
+     - The clk_safe loss flag acts only after clk_fast has been seen running since rst_n.
+     - Handled in the specification; test: ``reset_min`` (power-up with clk_fast stopped)
+   * - Mask cutting a pulse
+     - A loss decision on a clock that is still running can apply the mask in its high phase
+       and cut a live clk_fast pulse.
+     - The enable is forced low first, the mask follows two monitor cycles later, and the mask
+       is released only after the lost clock has toggled with its enable low.
+     - Handled in the specification; test: ``fast_loss``
+   * - Late answer after a time-out
+     - The answer to a timed-out APB access arrives later and completes the next access.
+     - After a time-out every core access gets PSLVERR until the old answer has returned.
+     - Handled in the specification; test: ``apb_errors``
+   * - Capture fault never cleared
+     - The microprogram branches on the sticky capture fault to repeat a capture, but cannot
+       clear it, so it repeats forever.
+     - A per-capture fault condition, cleared by CAPTURE, stands beside the sticky FAULT bit.
+     - Handled in the specification; test: ``capture_fault``
+   * - Case analysis on the mux enables
+     - Setting the mode by case analysis on the mux gate enables removes the clock-gating
+       checks of those gates.
+     - Modes are selected by case analysis on the mask inputs of the joining cell, and the gate
+       enables stay free.
+     - Handled in the specification; test: the sign-off timing run's gating checks in fast and
+       mon

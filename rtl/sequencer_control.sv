@@ -68,6 +68,7 @@ module sequencer_control (
   logic       indirect;
   logic [2:0] set_select;
   logic [15:0] immediate_low;
+  logic [63:0] microword;
 
   assign next_field = microword[7:0];
   assign condition_select = microword[11:8];
@@ -77,7 +78,6 @@ module sequencer_control (
   assign immediate_low = microword[52:37];
   assign set_select = microword[63:61];
 
-  logic [63:0] microword;
   logic running;
   logic [1:0] phase;                       // four core cycles a microword
   logic [7:0] current_address;

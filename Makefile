@@ -1,0 +1,95 @@
+THREADS ?= 8
+export THREADS
+
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := $(sort $(wildcard constraints/*.sdc))
+MODES := fast mon shift
+OPENROAD := openroad -no_init -no_splash -exit
+
+.PHONY: all synth floorplan place reports picture ci-place clean FORCE
+.DELETE_ON_ERROR:
+
+all: reports picture
+
+# CONTENT STAMPS
+# A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a
+# stage runs again when the content of an input changes, not its date.
+define update_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+TOOLS = yosys -V; openroad -version 2>/dev/null | head -1
+
+$(STAMPS)/synth: $(RTL) flow/synth.tcl FORCE
+	$(call update_stamp,$(TOOLS))
+$(STAMPS)/floorplan: $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl FORCE
+	$(call update_stamp,$(TOOLS))
+$(STAMPS)/pdn: $(BUILD)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl FORCE
+	$(call update_stamp,$(TOOLS))
+SCAN_HOOKS := $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl)
+
+$(STAMPS)/global: $(BUILD)/2_pdn.odb flow/setup.tcl flow/place.tcl $(SCAN_HOOKS) $(SDC) FORCE
+	$(call update_stamp,$(TOOLS))
+$(STAMPS)/place: $(BUILD)/2_pdn.odb flow/setup.tcl flow/place.tcl $(SCAN_HOOKS) $(SDC) FORCE
+	$(call update_stamp,$(TOOLS))
+$(STAMPS)/reports: $(BUILD)/3_place.odb flow/setup.tcl flow/report.tcl $(SDC) FORCE
+	$(call update_stamp,$(TOOLS))
+$(STAMPS)/ci: $(BUILD)/3_1_global.odb flow/setup.tcl flow/check_global.tcl $(SDC) FORCE
+	$(call update_stamp,$(TOOLS))
+$(STAMPS)/picture: $(BUILD)/3_place.odb flow/setup.tcl flow/layout_image.tcl FORCE
+	$(call update_stamp,$(TOOLS))
+
+# SYNTHESIS
+synth: $(BUILD)/1_synth.v
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(LOGS)
+	RTL_FILES="$(RTL)" yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+
+# FLOORPLAN AND POWER GRID
+floorplan: $(BUILD)/2_pdn.odb
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; false; }
+$(BUILD)/2_pdn.odb: $(STAMPS)/pdn
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/2_pdn.log 2>&1 || { tail -20 $(LOGS)/2_pdn.log; false; }
+
+# PLACEMENT AND REPAIR
+# Scan swap and stitch, clock tree, routing and finish follow from 3_place.odb.
+place: $(BUILD)/3_place.odb
+$(BUILD)/3_place.odb: $(STAMPS)/place
+	$(OPENROAD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -20 $(LOGS)/3_place.log; false; }
+
+reports: $(BUILD)/reports/place_shift_ss_summary.txt
+$(BUILD)/reports/place_shift_ss_summary.txt: $(STAMPS)/reports
+	for mode in $(MODES); do \
+	    FLOW_MODE=$$mode FLOW_STAGE=place $(OPENROAD) flow/report.tcl > $(LOGS)/3_report_$$mode.log 2>&1 || exit 1; \
+	done
+	FLOW_MODE=fast FLOW_STAGE=place FLOW_CORNERS=FF $(OPENROAD) flow/report.tcl > $(LOGS)/3_report_fast_ff.log 2>&1
+	@cat $(BUILD)/reports/place_*_summary.txt
+
+# CI: THROUGH GLOBAL PLACEMENT
+ci-place: $(BUILD)/ci.pass
+$(BUILD)/3_1_global.odb: $(STAMPS)/global
+	FLOW_STOP=global $(OPENROAD) flow/place.tcl > $(LOGS)/3_1_global.log 2>&1 || { tail -20 $(LOGS)/3_1_global.log; false; }
+$(BUILD)/ci.pass: $(STAMPS)/ci
+	@rm -f $@
+	for mode in $(MODES); do \
+	    FLOW_MODE=$$mode $(OPENROAD) flow/check_global.tcl > $(LOGS)/ci_$$mode.log 2>&1 \
+	        || { grep -E "^FAIL|Error" $(LOGS)/ci_$$mode.log; exit 1; }; \
+	done
+	@touch $@
+
+# LAYOUT PICTURE
+picture: runs/placed.png
+runs/placed.png: $(STAMPS)/picture
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

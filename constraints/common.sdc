@@ -1,0 +1,187 @@
+source /opt/signoff/sdc.tcl
+
+# Object queries that must find what they name. A pattern that matches nothing stops the read.
+proc sdc_cells {pattern} {
+    set cells [get_cells -hierarchical $pattern]
+    if {![llength $cells]} {
+        error "no cell matches $pattern"
+    }
+    return $cells
+}
+proc sdc_pins {pattern} {
+    set pins [get_pins -hierarchical $pattern]
+    if {![llength $pins]} {
+        error "no pin matches $pattern"
+    }
+    return $pins
+}
+
+# CLOCKS
+# Setup uncertainty is 3% of each period, hold uncertainty 8 ps. The core clock is a net behind the
+# joining cell of the core mux and gets no clock of its own.
+if {$sdc_mode eq "shift"} {
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+    set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+    set core_clock scan_clk
+} else {
+    create_clock -name clk_fast -period 1111 [get_ports clk_fast]
+    create_clock -name clk_safe -period 2500 [get_ports clk_safe]
+    create_clock -name clk_cap -period 6250 [get_ports clk_cap]
+    create_clock -name pclk -period 10000 [get_ports pclk]
+    set_clock_uncertainty -setup 33.33 [get_clocks clk_fast]
+    set_clock_uncertainty -setup 75 [get_clocks clk_safe]
+    set_clock_uncertainty -setup 187.5 [get_clocks clk_cap]
+    set_clock_uncertainty -setup 300 [get_clocks pclk]
+    set core_clock [expr {$sdc_mode eq "fast" ? "clk_fast" : "clk_safe"}]
+}
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE SELECTION
+# The joining cell of the core mux is an AO221 of the gated clk_fast (A1, mask A2), the gated
+# clk_safe (B1, mask B2) and the gated scan_clk (C). Holding the masks selects the core clock, and
+# the gate enables stay free, so the gates' own enable checks stay timed.
+if {$sdc_mode eq "fast"} {
+    # Functional mode on clk_fast: no test, fast mask open, safe mask closed.
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 1 [sdc_pins *.core_join.ao221/A2]
+    set_case_analysis 0 [sdc_pins *.core_join.ao221/B2]
+} elseif {$sdc_mode eq "mon"} {
+    # Functional mode on clk_safe: no test, fast mask closed, safe mask open.
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [sdc_pins *.core_join.ao221/A2]
+    set_case_analysis 1 [sdc_pins *.core_join.ao221/B2]
+} elseif {![info exists ::flow_free_test_pins] || !$::flow_free_test_pins} {
+    # Shift: every domain on scan_clk through its mux, scan path selected.
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    # OpenSTA passes no edge through an ICG whose enable is held at 1, so with test_mode and scan_en
+    # held it leaves every flop behind the scan gate and the root gates untimed. The flow's own
+    # shift sessions set flow_free_test_pins and time both pins free, which covers the shift paths
+    # too. The clk_fast and clk_safe gates then get the closed enable that test_mode gives them.
+    set_case_analysis 0 [sdc_pins *.fast_gate.icg/ENA]
+    set_case_analysis 0 [sdc_pins *.safe_gate.icg/ENA]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+# 5% on cells and nets, 10% on the SRAMs, whose views are typical only.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+foreach macro {fakeram7_256x32 fakeram_256x64 fakeram7_128x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+if {$sdc_mode eq "shift"} {
+
+    # SCAN PORTS
+    # In shift every port is timed on scan_clk.
+    set inputs [all_inputs -no_clocks]
+    set scan_edge [at_mean_arrival scan_clk]
+    set_input_delay {*}$scan_edge -max 4000 $inputs
+    set_input_delay {*}$scan_edge -min 0 $inputs
+    set_output_delay {*}$scan_edge -max 4500 [all_outputs]
+    set_output_delay {*}$scan_edge -min 0 [all_outputs]
+
+} else {
+
+    # CAPTURE INTERFACE
+    # The samples come with their forwarded clock, so they are timed against the clk_cap pin.
+    set_input_delay -clock clk_cap -max 2800 [get_ports cap_*]
+    set_input_delay -clock clk_cap -min 0 [get_ports cap_*]
+
+    # RF CONTROL INTERFACE
+    set rf_edge [at_mean_arrival $core_clock]
+    set rf_delay [expr {$sdc_mode eq "fast" ? 500 : 1100}]
+    set_output_delay {*}$rf_edge -max $rf_delay [get_ports {rf_* alarm}]
+    set_output_delay {*}$rf_edge -min 0 [get_ports {rf_* alarm}]
+
+    # APB INTERFACE
+    set apb_edge [at_mean_arrival pclk]
+    set_input_delay {*}$apb_edge -max 4000 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_presetn}]
+    set_input_delay {*}$apb_edge -min 0 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_presetn}]
+    set_output_delay {*}$apb_edge -max 4500 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+    set_output_delay {*}$apb_edge -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+    # ASYNCHRONOUS PORTS
+    # Each crossing is bounded by one period of clk_fast, the fastest clock at either end of any of
+    # them, counted from the launching clock pin to the data pin.
+    set crossing_bound 1111
+
+    # rst_n and mon_req get a zero input delay on clk_safe, the clock that runs after reset, only so
+    # that their bounds have a start.
+    set_input_delay -clock clk_safe 0 [get_ports {rst_n mon_req}]
+
+    # rst_n reaches only the first stages of its reset synchronizers.
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]
+
+    # mon_req reaches only the first stage of its synchronizer in the clk_safe domain.
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports mon_req]
+    set_false_path -hold -from [get_ports mon_req]
+
+    # mon_ack comes from a clk_safe flop and is read by no clock of this block.
+    set_max_delay -ignore_clock_latency $crossing_bound -to [get_ports mon_ack]
+    set_false_path -hold -to [get_ports mon_ack]
+
+    # cap_rst_n and apb_presetn are timed as ports of their own domains. Into the core they reach
+    # only the first stages of reset synchronizers, and the bound there adds the port's input delay.
+    set cap_reset_stage [sdc_cells *cap_reset_core_sync.meta*]
+    set_max_delay -ignore_clock_latency [expr {2800 + $crossing_bound}] -from [get_ports cap_rst_n] -to $cap_reset_stage
+    set_false_path -hold -from [get_ports cap_rst_n] -to $cap_reset_stage
+    set apb_reset_stage [sdc_cells *apb_reset_core_sync.meta*]
+    set_max_delay -ignore_clock_latency [expr {4000 + $crossing_bound}] -from [get_ports apb_presetn] -to $apb_reset_stage
+    set_false_path -hold -from [get_ports apb_presetn] -to $apb_reset_stage
+
+    # CROSSINGS
+    # Every level that crosses between clocks enters the first stage of a two-flop synchronizer
+    # (the FIFO Gray pointers and event counts, the APB request and acknowledge toggles, the clock
+    # monitors' divided clocks, enables and forces, the status flags). Paths from every other clock
+    # into the first stages of each domain are bounded.
+    set functional_clocks {clk_fast clk_safe clk_cap pclk}
+    foreach clock $functional_clocks {
+        set others [get_clocks [lsearch -all -inline -not -exact $functional_clocks $clock]]
+        set stages {}
+        foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+            if {[string match *_synchronizer.meta* [get_full_name $cell]]} {
+                lappend stages $cell
+            }
+        }
+        if {![llength $stages]} continue
+        # First synchronizer stages of this clock, from every other clock.
+        set_max_delay -ignore_clock_latency $crossing_bound -from $others -to $stages
+        set_false_path -hold -from $others -to $stages
+    }
+
+    # The FIFO entry at the read pointer has been stable for the two synchronizer cycles of its
+    # write pointer before the core reads it.
+    set_max_delay -ignore_clock_latency $crossing_bound -from [sdc_cells *.fifo.memory*] -to [get_clocks $core_clock]
+    set_false_path -hold -from [sdc_cells *.fifo.memory*] -to [get_clocks $core_clock]
+
+    # The APB request fields are stable from the request toggle until the acknowledge, and the
+    # response fields from the acknowledge toggle until the next request.
+    set request_fields [sdc_cells {*apb.request_address* *apb.request_write* *apb.request_data*}]
+    set_max_delay -ignore_clock_latency $crossing_bound -from $request_fields -to [get_clocks $core_clock]
+    set_false_path -hold -from $request_fields -to [get_clocks $core_clock]
+    set response_fields [sdc_cells {*apb.core_read_data* *apb.core_error*}]
+    set_max_delay -ignore_clock_latency $crossing_bound -from $response_fields -to [get_clocks pclk]
+    set_false_path -hold -from $response_fields -to [get_clocks pclk]
+
+    # The loss forces of the clock monitors close the other source's gate without a clock of that
+    # source, because the source may have stopped.
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_safe] -to [sdc_pins *.fast_gate.icg/ENA]
+    set_false_path -hold -from [get_clocks clk_safe] -to [sdc_pins *.fast_gate.icg/ENA]
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_fast] -to [sdc_pins *.safe_gate.icg/ENA]
+    set_false_path -hold -from [get_clocks clk_fast] -to [sdc_pins *.safe_gate.icg/ENA]
+}

@@ -1,0 +1,2 @@
+set sdc_mode fast
+source constraints/common.sdc

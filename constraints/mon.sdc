@@ -1,0 +1,2 @@
+set sdc_mode mon
+source constraints/common.sdc

@@ -278,7 +278,11 @@ except for the time-out described below.
        Read: the high half of the word last read through RAM_DATA_LO.
 
 Other offsets in 0x000 to 0x03F answer PSLVERR. A microprogram word is written by a write of
-RAM_DATA_LO followed by a write of RAM_DATA_HI. RAM_ADDR[7:0] counts up by one after each write
+RAM_DATA_LO followed by a write of RAM_DATA_HI. The RAM_DATA_LO write of a microprogram word only
+loads a holding register and is always accepted. The RAM_DATA_HI write is the RAM access, and a
+RAM_DATA_HI write to the twiddle or window RAM does nothing. With RAM select 3 the RAM_ADDR write is
+accepted and every RAM_DATA_LO or RAM_DATA_HI access is refused. FAST_LOST and SAFE_LOST show the
+present state of the monitors and are not sticky. RAM_ADDR[7:0] counts up by one after each write
 that writes a RAM word and after each read of RAM_DATA_LO.
 
 The microprogram RAM answers only while the sequencer is in HALT, and the twiddle and window RAMs
@@ -313,10 +317,11 @@ every further access ends with PSLVERR in its first access cycle, with no side e
 access during a switch between clk_fast and clk_safe waits for the switch and completes
 normally.
 
-While the core is in reset, every access ends with PSLVERR and has no side effect. While the APB
-side is in reset (``apb_presetn`` low, and the two ``pclk`` cycles of its synchronizer after the
-release), every access ends in its first access cycle with PSLVERR and has no side effect. The
-first access that starts after that completes normally.
+While the core is in reset, every access ends with PSLVERR and has no side effect. While
+``apb_presetn`` is low the slave holds ``apb_pready`` high and ``apb_pslverr`` low and takes no
+action on the bus. An access whose setup phase falls in the two ``pclk`` cycles after the release,
+while the synchronized reset still holds, ends in its first access cycle with PSLVERR and has no
+side effect. The first access set up after that completes normally.
 
 Resets
 ------
@@ -349,8 +354,8 @@ A reset of one domain alone leaves the other domains running:
 - ``cap_rst_n`` alone: the FIFOs are emptied and the frame counter restarts. A capture in
   progress gets a capture fault and restarts at the next frame start after the reset. Samples
   offered during the reset are ignored and not counted.
-- ``apb_presetn`` alone: the APB slave is idle and answers no access until the reset ends. The
-  core is not affected.
+- ``apb_presetn`` alone: the APB slave is idle and takes no access until its synchronized reset
+  ends, as described under the APB interface. The core is not affected.
 
 The minimum lengths cover the two synchronizer stages of every domain that a reset clears, the
 partner domain's synchronized reset for the FIFOs and the handshake, and the clock-gate

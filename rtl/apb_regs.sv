@@ -67,6 +67,8 @@ module apb_regs (
   // Every access is decided at the end of its setup phase, so that a refused
   // one completes in its first access cycle. While the core is in reset the
   // handshake is held clear and every access ends with PSLVERR.
+  // A setup phase seen while the reset synchronizer still asserts is refused
+  // as well, because the port may already be released when it completes.
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
       waiting <= 1'b0;
@@ -74,7 +76,7 @@ module apb_regs (
       request_toggle <= 1'b0;
       acknowledge_seen <= 1'b0;
       timer <= 6'd0;
-      error <= 1'b0;
+      error <= apb_psel && !apb_penable;
     end else begin
       error <= 1'b0;
       if (core_reset_apb) begin

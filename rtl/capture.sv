@@ -33,19 +33,22 @@ module capture (
   logic        fifo_empty;
   logic [32:0] fifo_data;
   logic        drop;
-  logic [3:0]  drop_binary;
-  logic [3:0]  drop_gray;
+  logic [15:0] drop_binary;
+  logic [15:0] drop_next;
+  logic [15:0] drop_gray;
   logic [3:0]  gap_binary;
   logic [3:0]  gap_gray;
 
   logic        read_reset;
-  logic [3:0]  drop_gray_sync;
+  logic [15:0] drop_gray_sync;
   logic [3:0]  gap_gray_sync;
-  logic [3:0]  drop_current;
+  logic [15:0] drop_gray_seen;
+  logic [15:0] drop_current;
+  logic [15:0] drop_previous;
+  logic [15:0] drop_delta;          // drops crossed since the previous sample
   logic [3:0]  gap_current;
-  logic [3:0]  drop_seen;
   logic [3:0]  gap_seen;
-  logic [3:0]  drops;
+  logic        drop_event;
   logic        gap_event;
   logic        event_pending;
 
@@ -84,16 +87,20 @@ module capture (
 
   // DROP AND GAP EVENT COUNTERS
 
+  // The drop count crosses as a whole 16-bit Gray count, so that the core
+  // adds every drop even after its clock has stood for many samples.
+  assign drop_next = drop_binary + 16'd1;
+
   always_ff @(posedge cap_clk) begin
     if (cap_reset) begin
-      drop_binary <= 4'd0;
-      drop_gray <= 4'd0;
+      drop_binary <= 16'd0;
+      drop_gray <= 16'd0;
       gap_binary <= 4'd0;
       gap_gray <= 4'd0;
     end else begin
       if (drop) begin
-        drop_binary <= drop_binary + 4'd1;
-        drop_gray <= (drop_binary + 4'd1) ^ ((drop_binary + 4'd1) >> 1);
+        drop_binary <= drop_next;
+        drop_gray <= drop_next ^ (drop_next >> 1);
       end
       if (sample_gap) begin
         gap_binary <= gap_binary + 4'd1;
@@ -138,7 +145,7 @@ module capture (
   // EVENTS IN THE CORE
 
   sync_2ff #(
-    .WIDTH (8)
+    .WIDTH (20)
   ) event_synchronizer (
     .clk      (core_free_clk),
     .reset    (read_reset),
@@ -146,29 +153,39 @@ module capture (
     .data_out ({drop_gray_sync, gap_gray_sync})
   );
 
-  assign drop_current = {drop_gray_sync[3], ^drop_gray_sync[3:2], ^drop_gray_sync[3:1], ^drop_gray_sync[3:0]};
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      drop_current[bit_index] = ^(drop_gray_sync >> bit_index);
+      drop_previous[bit_index] = ^(drop_gray_seen >> bit_index);
+    end
+  end
+
   assign gap_current = {gap_gray_sync[3], ^gap_gray_sync[3:2], ^gap_gray_sync[3:1], ^gap_gray_sync[3:0]};
 
   always_ff @(posedge core_clk) begin
     if (read_reset) begin
-      drop_seen <= 4'd0;
+      drop_gray_seen <= 16'd0;
+      drop_delta <= 16'd0;
       gap_seen <= 4'd0;
     end else begin
-      drop_seen <= drop_current;
+      drop_gray_seen <= drop_gray_sync;
+      drop_delta <= drop_current - drop_previous;
       gap_seen <= gap_current;
     end
   end
 
-  assign drops = drop_current - drop_seen;
+  // A delta is added in the core cycle after it is taken, so the gate stays
+  // open until it has been added.
+  assign drop_event = drop_gray_sync != drop_gray_seen;
   assign gap_event = gap_current != gap_seen;
-  assign event_pending = drops != 4'd0 || gap_event;
+  assign event_pending = drop_event || drop_delta != 16'd0 || gap_event;
 
   // SAMPLE WRITER
 
   // A frame start at any index but 0 shows that samples went missing, and
   // it is taken as sample 0 of the restart. Any other fault drops the entry
   // and waits for the next frame start.
-  assign other_fault = running && (gap_event || drops != 4'd0 || cap_reset_core);
+  assign other_fault = running && (gap_event || drop_event || cap_reset_core);
   assign misaligned = running && entry_valid && entry_mark && index != 9'd0;
   assign fault_event = other_fault || misaligned;
   assign take = armed && entry_valid && !cap_reset_core && !other_fault && (entry_mark || (running && !misaligned));
@@ -221,7 +238,7 @@ module capture (
 
   // STICKY FAULT AND DROP COUNT
 
-  assign drop_sum = {1'b0, drop_count} + {13'd0, drops};
+  assign drop_sum = {1'b0, drop_count} + {1'b0, drop_delta};
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

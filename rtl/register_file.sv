@@ -165,7 +165,8 @@ module register_file (
   // ACCESS SEQUENCE
 
   // A refused RAM access writes nothing, keeps RAM_ADDR and counts in
-  // STATUS.ERROR. Select 3 is refused like a busy RAM.
+  // STATUS.ERROR. Select 3 is refused like a busy RAM. A low-half write of a
+  // microword only loads the holding register, so it is taken outside HALT.
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
@@ -237,7 +238,7 @@ module register_file (
             end else if (!csr_space || csr_error) begin
               bus_response <= 1'b1;
               bus_error <= 1'b1;
-            end else if ((word == RAM_DATA_LO || (word == RAM_DATA_HI && bus_write)) && ram_select == 2'd3) begin
+            end else if ((word == RAM_DATA_LO || word == RAM_DATA_HI) && ram_select == 2'd3) begin
               bus_response <= 1'b1;
               bus_error <= 1'b1;
               if (error_count != 8'hff) begin

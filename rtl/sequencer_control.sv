@@ -83,11 +83,13 @@ module sequencer_control (
   logic [7:0] current_address;
   logic [7:0] next_address;
   logic       fetch;                       // next microword must be read from the RAM
+  logic       waiting;                     // this pass found the word waiting on itself
+  logic       held;                        // operation already ran, only the condition is looked at
 
   assign running = !halted;
   assign micro_pc = current_address;
   assign operation_word = microword[63:12];
-  assign execute = running && phase == 2'd3;
+  assign execute = running && phase == 2'd3 && !held;
 
   // OPERATION DECODE
 
@@ -103,7 +105,7 @@ module sequencer_control (
   assign needs_results_read = uses_operand && source == SRC_RESULTS;
   assign results_write = operation == OP_STORE;
   assign needs_read = needs_limits || needs_results_read;
-  assign capture_wait = operation == OP_CAPTURE && !capture_accept;
+  assign capture_wait = operation == OP_CAPTURE && !held && !capture_accept;
 
   // TRIM, ALARM, CAPTURE, HALT and the two no-ops leave the datapath alone.
   always_comb begin
@@ -197,7 +199,9 @@ module sequencer_control (
   // MICROWORD SEQUENCE
 
   // RUN enters at phase 2 to fetch ENTRY. A microword whose next address is
-  // its own is held in the register and the RAM is not read again.
+  // its own is kept in the register and the RAM is not read again. Once it
+  // has run on a false condition it is held, and later passes only sample
+  // the condition.
   always_ff @(posedge clk) begin
     if (reset) begin
       halted <= 1'b1;
@@ -206,6 +210,8 @@ module sequencer_control (
       current_address <= 8'd0;
       next_address <= 8'd0;
       fetch <= 1'b0;
+      waiting <= 1'b0;
+      held <= 1'b0;
     end
     else if (halted) begin
       if (run) begin
@@ -213,6 +219,8 @@ module sequencer_control (
         phase <= 2'd2;
         next_address <= entry;
         fetch <= 1'b1;
+        waiting <= 1'b0;
+        held <= 1'b0;
       end
     end
     else if (halt || (execute && operation == OP_HALT)) begin
@@ -220,12 +228,15 @@ module sequencer_control (
       phase <= 2'd0;
       microword <= 64'd0;
       fetch <= 1'b0;
+      waiting <= 1'b0;
+      held <= 1'b0;
     end
     else begin
       case (phase)
         2'd0: begin
           next_address <= branch_address;
           fetch <= branch_address != current_address && operation != OP_HALT;
+          waiting <= next_field == current_address && !condition;
           phase <= 2'd1;
         end
         2'd1: begin
@@ -237,6 +248,7 @@ module sequencer_control (
         end
         default: begin
           phase <= 2'd0;
+          held <= waiting;
           if (fetch) begin
             microword <= ucode_ram_read_data;
             current_address <= next_address;
@@ -246,7 +258,7 @@ module sequencer_control (
     end
   end
 
-  assign capture_request = running && phase == 2'd1 && operation == OP_CAPTURE;
+  assign capture_request = running && phase == 2'd1 && operation == OP_CAPTURE && !held;
 
   // MICROPROGRAM RAM PORT
 
@@ -275,8 +287,8 @@ module sequencer_control (
   logic granted;
 
   assign granted = limits_grant || results_grant;
-  assign limits_request = running && (phase == 2'd0 || (phase == 2'd1 && !access_granted)) && needs_limits;
-  assign results_request = running && (phase == 2'd0 || (phase == 2'd1 && !access_granted)) && (needs_results_read || results_write);
+  assign limits_request = running && !held && (phase == 2'd0 || (phase == 2'd1 && !access_granted)) && needs_limits;
+  assign results_request = running && !held && (phase == 2'd0 || (phase == 2'd1 && !access_granted)) && (needs_results_read || results_write);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -289,7 +301,7 @@ module sequencer_control (
     end
   end
 
-  assign load_operand = running && ((phase == 2'd1 && !needs_read) || read_returning);
+  assign load_operand = running && !held && ((phase == 2'd1 && !needs_read) || read_returning);
 
   // STROBES AND ALARM
 
@@ -305,8 +317,8 @@ module sequencer_control (
 
   // DATAPATH CLOCK
 
-  // Held no-ops and a CAPTURE waiting for its accept keep the datapath
-  // clock and the microprogram RAM stopped.
-  assign clock_enable = running && (needs_datapath || (phase == 2'd2 && fetch));
+  // A held word of any operation, a no-op and a CAPTURE waiting for its
+  // accept keep the datapath clock and the microprogram RAM stopped.
+  assign clock_enable = running && ((needs_datapath && !held) || (phase == 2'd2 && fetch));
 
 endmodule

@@ -2,9 +2,12 @@ include = "signoff/gusli_cal.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/6_final.gds"
 
 # MODES
@@ -45,3 +48,66 @@ reason = "scan flops, chains and the scan output gates are inserted by the flow 
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cap_rst_n", "apb_presetn"]
+reason = "asynchronous reset ports, each synchronized by two flops in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mon_req"]
+reason = "asynchronous monitor request from outside"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb.request_toggle", "apb.acknowledge_toggle"]
+reason = "toggle handshake between pclk and the core clock; each toggle is a single bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane[*].capture_unit.fifo.write_gray", "lane[*].capture_unit.fifo.read_gray"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane[*].capture_unit.drop_gray", "lane[*].capture_unit.drop_binary", "lane[*].capture_unit.gap_gray", "lane[*].capture_unit.gap_binary"]
+reason = "Gray-coded event counts from clk_cap; synthesis merges the top Gray bit with the top binary bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["frame.capture_busy", "registers.monitor_mode"]
+reason = "single-bit levels: the capture window into clk_cap and CTRL.MON into the clock control"
+
+[[crossing]]
+scheme = "other"
+from = ["clocks.fast_monitor.force_off", "clocks.safe_monitor.force_off"]
+to = ["clocks.fast_gate.icg*", "clocks.safe_gate.icg*"]
+reason = "a loss force closes the gate of a source that the other clock has seen stopped for 8 cycles, so the gate's own clock gives no edge to synchronize it; the mask follows only after two more cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["clocks.select_fast", "clocks.fast_gate_enable", "clocks.safe_gate_enable", "clocks.fast_divider*", "clocks.safe_divider*", "clocks.fast_monitor.seen", "clocks.safe_monitor.seen", "clocks.fast_monitor.force_off", "clocks.safe_monitor.force_off"]
+reason = "single-bit levels of the core clock mux handshake and the presence monitors"
+
+[[crossing]]
+scheme = "qualified"
+from = ["lane[*].capture_unit.fifo.memory"]
+reason = "FIFO words, read only at a read pointer behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.request_address", "apb.request_write", "apb.request_data"]
+reason = "APB request fields, held from the request toggle until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb.core_read_data", "apb.core_error"]
+reason = "core response fields, held from the acknowledge toggle until the next request"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB address is a byte address of 32-bit registers; its two low bits are ignored"

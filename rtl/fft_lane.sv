@@ -113,10 +113,21 @@ module fft_lane
   // BUTTERFLY
 
   logic [1:0] block_shift;
+  logic       window_pass;
+
+  // The pass kind is a level that changes only between passes, at least three cycles before the
+  // first operands of the next pass reach the multipliers, so a local copy one cycle late is
+  // exact. It keeps the control flop of fft_control off the multiplier select paths of all lanes.
+  always_ff @(posedge clk) begin
+    if (reset)
+      window_pass <= 1'b0;
+    else
+      window_pass <= lane_control.window_pass;
+  end
 
   butterfly arithmetic (
     .clk          (clk),
-    .window_pass  (lane_control.window_pass),
+    .window_pass  (window_pass),
     .block_shift  (block_shift),
     .operand_swap (lane_control.operand_swap),
     .even_data    (even_data),

@@ -28,10 +28,13 @@ if {$sdc_mode eq "shift"} {
     create_clock -name clk_safe -period 2500 [get_ports clk_safe]
     create_clock -name clk_cap -period 6250 [get_ports clk_cap]
     create_clock -name pclk -period 10000 [get_ports pclk]
+    # scan_clk is a clock port in every mode. Here test_mode holds its gate and its scan muxes
+    # closed, so it clocks nothing, and it needs no input delay.
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
     set_clock_uncertainty -setup 33.33 [get_clocks clk_fast]
     set_clock_uncertainty -setup 75 [get_clocks clk_safe]
     set_clock_uncertainty -setup 187.5 [get_clocks clk_cap]
-    set_clock_uncertainty -setup 300 [get_clocks pclk]
+    set_clock_uncertainty -setup 300 [get_clocks {pclk scan_clk}]
     set core_clock [expr {$sdc_mode eq "fast" ? "clk_fast" : "clk_safe"}]
 }
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -44,28 +47,25 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # clk_safe (B1, mask B2) and the gated scan_clk (C). Holding the masks selects the core clock, and
 # the gate enables stay free, so the gates' own enable checks stay timed.
 if {$sdc_mode eq "fast"} {
-    # Functional mode on clk_fast: no test, fast mask open, safe mask closed.
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 1 [sdc_pins *.core_join.ao221/A2]
-    set_case_analysis 0 [sdc_pins *.core_join.ao221/B2]
+    set_case_analysis 0 [get_ports test_mode]               ;# functional clocks
+    set_case_analysis 0 [get_ports scan_en]                 ;# functional data paths
+    set_case_analysis 1 [sdc_pins *.core_join.ao221/A2]     ;# clk_fast passes
+    set_case_analysis 0 [sdc_pins *.core_join.ao221/B2]     ;# clk_safe masked
 } elseif {$sdc_mode eq "mon"} {
-    # Functional mode on clk_safe: no test, fast mask closed, safe mask open.
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [sdc_pins *.core_join.ao221/A2]
-    set_case_analysis 1 [sdc_pins *.core_join.ao221/B2]
+    set_case_analysis 0 [get_ports test_mode]               ;# functional clocks
+    set_case_analysis 0 [get_ports scan_en]                 ;# functional data paths
+    set_case_analysis 0 [sdc_pins *.core_join.ao221/A2]     ;# clk_fast masked
+    set_case_analysis 1 [sdc_pins *.core_join.ao221/B2]     ;# clk_safe passes
 } elseif {![info exists ::flow_free_test_pins] || !$::flow_free_test_pins} {
-    # Shift: every domain on scan_clk through its mux, scan path selected.
-    set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]               ;# every domain on scan_clk
+    set_case_analysis 1 [get_ports scan_en]                 ;# scan path selected
 } else {
     # OpenSTA passes no edge through an ICG whose enable is held at 1, so with test_mode and scan_en
     # held it leaves every flop behind the scan gate and the root gates untimed. The flow's own
     # shift sessions set flow_free_test_pins and time both pins free, which covers the shift paths
     # too. The clk_fast and clk_safe gates then get the closed enable that test_mode gives them.
-    set_case_analysis 0 [sdc_pins *.fast_gate.icg/ENA]
-    set_case_analysis 0 [sdc_pins *.safe_gate.icg/ENA]
+    set_case_analysis 0 [sdc_pins *.fast_gate.icg/ENA]      ;# closed by test_mode
+    set_case_analysis 0 [sdc_pins *.safe_gate.icg/ENA]      ;# closed by test_mode
 }
 
 # DRIVERS AND LOADS
@@ -125,63 +125,69 @@ if {$sdc_mode eq "shift"} {
 
     # rst_n reaches only the first stages of its reset synchronizers.
     set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n]
-    set_false_path -hold -from [get_ports rst_n]
+    set_false_path -hold -from [get_ports rst_n]        ;# asynchronous input
 
     # mon_req reaches only the first stage of its synchronizer in the clk_safe domain.
     set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports mon_req]
-    set_false_path -hold -from [get_ports mon_req]
+    set_false_path -hold -from [get_ports mon_req]      ;# asynchronous input
 
     # mon_ack comes from a clk_safe flop and is read by no clock of this block.
     set_max_delay -ignore_clock_latency $crossing_bound -to [get_ports mon_ack]
-    set_false_path -hold -to [get_ports mon_ack]
+    set_false_path -hold -to [get_ports mon_ack]        ;# asynchronous output
 
     # cap_rst_n and apb_presetn are timed as ports of their own domains. Into the core they reach
     # only the first stages of reset synchronizers, and the bound there adds the port's input delay.
     set cap_reset_stage [sdc_cells *cap_reset_core_sync.meta*]
     set_max_delay -ignore_clock_latency [expr {2800 + $crossing_bound}] -from [get_ports cap_rst_n] -to $cap_reset_stage
-    set_false_path -hold -from [get_ports cap_rst_n] -to $cap_reset_stage
+    set_false_path -hold -from [get_ports cap_rst_n] -to $cap_reset_stage  ;# asynchronous reset
     set apb_reset_stage [sdc_cells *apb_reset_core_sync.meta*]
     set_max_delay -ignore_clock_latency [expr {4000 + $crossing_bound}] -from [get_ports apb_presetn] -to $apb_reset_stage
-    set_false_path -hold -from [get_ports apb_presetn] -to $apb_reset_stage
+    set_false_path -hold -from [get_ports apb_presetn] -to $apb_reset_stage  ;# asynchronous reset
 
     # CROSSINGS
     # Every level that crosses between clocks enters the first stage of a two-flop synchronizer
     # (the FIFO Gray pointers and event counts, the APB request and acknowledge toggles, the clock
     # monitors' divided clocks, enables and forces, the status flags). Paths from every other clock
     # into the first stages of each domain are bounded.
-    set functional_clocks {clk_fast clk_safe clk_cap pclk}
-    foreach clock $functional_clocks {
-        set others [get_clocks [lsearch -all -inline -not -exact $functional_clocks $clock]]
-        set stages {}
-        foreach cell [all_registers -clock [get_clocks $clock] -cells] {
-            if {[string match *_synchronizer.meta* [get_full_name $cell]]} {
-                lappend stages $cell
+    # Each first stage belongs to the clock that reaches its clock pin in this mode.
+    set stages [dict create]
+    foreach cell [sdc_cells *_synchronizer.meta*] {
+        foreach pin [get_pins -of_objects $cell] {
+            foreach clock [get_property $pin clocks] {
+                dict lappend stages [get_name $clock] $cell
             }
         }
-        if {![llength $stages]} continue
+    }
+    dict for {clock cells} $stages {
+        set others {}
+        foreach other [all_clocks] {
+            if {[get_name $other] ne $clock} {
+                lappend others $other
+            }
+        }
         # First synchronizer stages of this clock, from every other clock.
-        set_max_delay -ignore_clock_latency $crossing_bound -from $others -to $stages
-        set_false_path -hold -from $others -to $stages
+        set_max_delay -ignore_clock_latency $crossing_bound -from $others -to $cells
+        set_false_path -hold -from $others -to $cells  ;# crossing
     }
 
     # The FIFO entry at the read pointer has been stable for the two synchronizer cycles of its
     # write pointer before the core reads it.
     set_max_delay -ignore_clock_latency $crossing_bound -from [sdc_cells *.fifo.memory*] -to [get_clocks $core_clock]
-    set_false_path -hold -from [sdc_cells *.fifo.memory*] -to [get_clocks $core_clock]
+    set_false_path -hold -from [sdc_cells *.fifo.memory*] -to [get_clocks $core_clock]  ;# crossing
 
     # The APB request fields are stable from the request toggle until the acknowledge, and the
     # response fields from the acknowledge toggle until the next request.
     set request_fields [sdc_cells {*apb.request_address* *apb.request_write* *apb.request_data*}]
     set_max_delay -ignore_clock_latency $crossing_bound -from $request_fields -to [get_clocks $core_clock]
-    set_false_path -hold -from $request_fields -to [get_clocks $core_clock]
+    set_false_path -hold -from $request_fields -to [get_clocks $core_clock]  ;# crossing
     set response_fields [sdc_cells {*apb.core_read_data* *apb.core_error*}]
     set_max_delay -ignore_clock_latency $crossing_bound -from $response_fields -to [get_clocks pclk]
-    set_false_path -hold -from $response_fields -to [get_clocks pclk]
+    set_false_path -hold -from $response_fields -to [get_clocks pclk]  ;# crossing
 
     # The loss forces of the clock monitors close the other source's gate without a clock of that
     # source, because the source may have stopped.
     set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_safe] -to [sdc_pins *.fast_gate.icg/ENA]
-    set_false_path -hold -from [get_clocks clk_safe] -to [sdc_pins *.fast_gate.icg/ENA]
+    set_false_path -hold -from [get_clocks clk_safe] -to [sdc_pins *.fast_gate.icg/ENA]  ;# crossing
     set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_fast] -to [sdc_pins *.safe_gate.icg/ENA]
-    set_false_path -hold -from [get_clocks clk_fast] -to [sdc_pins *.safe_gate.icg/ENA]
+    set_false_path -hold -from [get_clocks clk_fast] -to [sdc_pins *.safe_gate.icg/ENA]  ;# crossing
 }

@@ -99,7 +99,8 @@
       "+test=fullscale",
       "+test=capture_fault",
       "+test=failing",
-      "+test=halt_load"
+      "+test=halt_load",
+      "+test=datapath"
     ]
   },
   "spec": "doc/plan.rst",

@@ -41,6 +41,7 @@ class CaseSpec:
     idle_wait: bool = False
     failing_channel: int = None
     fault_captures: tuple = ()
+    amplitudes: tuple = ()          # per step, in place of amplitude
 
 
 CASES = (
@@ -53,6 +54,7 @@ CASES = (
              spur_dbc=-60.0, noise_lsb=1),
     CaseSpec("short", "short", "hann", (57,), (77,)),
     CaseSpec("retry", "retry", "hann", (150,), (140,), fault_captures=(0,)),
+    CaseSpec("hold", "hold", "hann", (96, 250), (30, 170), amplitudes=(8000.0, 1500.0)),
 )
 
 
@@ -221,7 +223,45 @@ check:  NOP     X=ANALYSIS_DONE
            checks=checks), STORES_PER_STEP
 
 
-PROGRAMS = {"sweep": sweep_program, "short": short_program, "retry": retry_program}
+def hold_fields():
+    loads = ["        LOAD    SRC=TONE_BIN", "        LOAD    SRC=EXPECTED_PHASE"]
+    loads += ["        LOAD    SRC=EXPONENT CH=%d" % channel for channel in range(model.CHANNELS)]
+    loads += ["        LOAD    SRC=TONE_POWER CH=0", "        LOAD    SRC=SPUR_BIN CH=1"]
+    return "".join(load + "\n        STORE   IND=1\n" for load in loads), len(loads)
+
+
+def hold_program(spec, shifts):
+    fields, stores = hold_fields()
+    return """{mark}
+        .org    {entry}
+        SET     FAIL=0
+        SET     PTR=0
+        STEP    ADR={step}
+        SET     TIMER={settle}
+        NOP     X=TIMER_ZERO
+        CAPTURE
+        NOP     X=CAPTURE_DONE
+        STEP    ADR={step_next}
+        SET     TIMER={settle}
+        NOP     X=TIMER_ZERO
+        CAPTURE                                ; waits for the first FFT
+        NOP     X=FFT_DONE
+
+        ; analysis fields of the first step, read while the second is captured, transformed
+        ; and analysed
+        NOP     X=ANALYSIS_DONE
+{fields}        NOP     X=CAPTURE_DONE
+{fields}        NOP     X=FFT_DONE
+{fields}
+        ; fields of the second step
+        NOP     X=ANALYSIS_DONE
+{fields}        HALT
+""".format(mark=MARK, entry=spec.entry, step=STEP_BASE, step_next=STEP_BASE + 1,
+           settle=SETTLE_CYCLES, fields=fields), 4 * stores
+
+
+PROGRAMS = {"sweep": sweep_program, "short": short_program, "retry": retry_program,
+            "hold": hold_program}
 
 
 # LIMITS
@@ -281,7 +321,8 @@ def build(spec):
     frames = []
     measurements = []
     for step, (tone_bin, phase_code) in enumerate(zip(spec.tone_bins, spec.phase_codes)):
-        frame = model.loopback_frames(tone_bin, phase_code, spec.amplitude, spur_bin_for(tone_bin, spec.band),
+        amplitude = spec.amplitudes[step] if spec.amplitudes else spec.amplitude
+        frame = model.loopback_frames(tone_bin, phase_code, amplitude, spur_bin_for(tone_bin, spec.band),
                                       spec.spur_dbc, spec.noise_lsb, seed + 1000 * step)
         frames.append(frame)
         measurements.append(model.measure(frame, tone_bin, spec.band, phase_code, twiddle, window))
@@ -295,7 +336,8 @@ def build(spec):
         for slot, word in zip(slots, step_words):
             limits[STEP_BASE + slot] = word
     else:
-        limits[STEP_BASE] = step_words[0]
+        for index, word in enumerate(step_words):
+            limits[STEP_BASE + index] = word
 
     # The outcome must not depend on the timing profile, or the program relies on more than event order.
     runs = {}

@@ -47,6 +47,7 @@ module gusli_cal_tb;
   localparam int OpSub     = 5;
   localparam int OpShl     = 7;
   localparam int OpCmpgt   = 8;
+  localparam int OpCmplt   = 9;
   localparam int OpStore   = 10;
   localparam int OpTrim    = 11;
   localparam int OpAlarm   = 12;
@@ -59,6 +60,7 @@ module gusli_cal_tb;
   localparam int CondFft      = 4;
   localparam int CondAnalysis = 5;
   localparam int CondLoopZero = 7;
+  localparam int CondAlways   = 9;
 
   localparam int SrcLimits  = 8;
   localparam int SrcImm     = 9;
@@ -117,6 +119,8 @@ module gusli_cal_tb;
   logic        outputs_in_reset = 1'b1;
   logic        sequencer_quiet = 1'b0;
   logic [3:0]  valid_drop = '0;
+  logic [3:0]  valid_hold = '0;
+  int          fast_period_ps = 1111;
   int          rf_step;
   int          rf_update_count;
   int          trim_count;
@@ -143,7 +147,7 @@ module gusli_cal_tb;
     .pready(apb_pready), .pslverr(apb_pslverr));
 
   rf_loopback u_loopback (
-    .clk_cap(clk_cap), .cap_rst_n(cap_rst_n), .step(rf_step), .valid_drop(valid_drop),
+    .clk_cap(clk_cap), .cap_rst_n(cap_rst_n), .step(rf_step), .valid_drop(valid_drop), .valid_hold(valid_hold),
     .cap_valid(cap_valid), .cap_i0(cap_i0), .cap_q0(cap_q0), .cap_i1(cap_i1), .cap_q1(cap_q1),
     .cap_i2(cap_i2), .cap_q2(cap_q2), .cap_i3(cap_i3), .cap_q3(cap_q3),
     .frame_count(frame_count));
@@ -152,7 +156,8 @@ module gusli_cal_tb;
     .clk_cap(clk_cap), .rf_nco_freq(rf_nco_freq), .rf_phase_code(rf_phase_code),
     .rf_update(rf_update), .rf_trim_addr(rf_trim_addr), .rf_trim_data(rf_trim_data),
     .rf_trim_we(rf_trim_we), .alarm(alarm), .armed(outputs_armed), .in_reset(outputs_in_reset),
-    .quiet(sequencer_quiet), .step(rf_step), .update_count(rf_update_count),
+    .quiet(sequencer_quiet), .on_safe(mon_ack), .clocks_steady(fast_run && safe_run),
+    .fast_period_ps(fast_period_ps), .step(rf_step), .update_count(rf_update_count),
     .trim_count(trim_count), .fault_count(monitor_faults));
 
   gusli_cal dut (
@@ -509,6 +514,8 @@ module gusli_cal_tb;
     expect_register(AddrStepCount, 32'h0000_FFFF, 32'h0, "STEP_COUNT after reset");
     expect_register(AddrDropCount, 32'h0000_FFFF, 32'h0, "DROP_COUNT after reset");
     expect_register(AddrRamAddr, 32'h0000_03FF, 32'h0, "RAM_ADDR after reset");
+    expect_register(AddrExponent, 32'h1F1F_1F1F, 32'h0, "EXPONENT after reset");
+    expect_register(AddrFftCycles, 32'h0000_FFFF, 32'h0, "FFT_CYCLES after reset");
   endtask
 
   // PROGRAM RUN
@@ -578,10 +585,14 @@ module gusli_cal_tb;
     wait_halted(limit_ns);
   endtask
 
-  task automatic run_case_program(input int limit_ns);
+  task automatic run_case_program(input int limit_ns, input bit watch = 1'b0);
     u_monitor.restart();
+    if (watch)
+      start_exponent_watch();
     start_program(params[1]);
     finish_program(limit_ns);
+    if (watch)
+      stop_exponent_watch(int'(params[6]));
   endtask
 
   // RESULT CHECKS
@@ -627,6 +638,62 @@ module gusli_cal_tb;
                      value[15:0]));
     if (scan_out !== '0)
       fail("scan_out not low in functional mode");
+  endtask
+
+  // EXPONENT OF EVERY STEP
+  // Each FFT that ends must leave the model's block exponent of its step in EXPONENT. The step
+  // of an FFT is the RF step in force when its capture was armed.
+  bit exponent_watch = 1'b0;
+  bit exponent_watch_running = 1'b0;
+  int exponent_ffts = 0;
+
+  task automatic watch_exponents();
+    logic [31:0] status;
+    logic [31:0] value;
+    int          capture_steps [$];
+    int          step;
+    bit          capture_before;
+    bit          fft_before;
+    exponent_watch_running = 1'b1;
+    capture_before = 1'b0;
+    fft_before = 1'b0;
+    while (exponent_watch) begin
+      read_status(status);
+      if (fft_before && !status[StatusFft]) begin
+        apb_read(AddrExponent, value);
+        if (capture_steps.size() == 0) begin
+          fail("FFT ended without an armed capture");
+          step = 0;
+        end
+        else
+          step = capture_steps.pop_front();
+        for (int channel = 0; channel < 4; channel++)
+          check_equal($sformatf("EXPONENT of channel %0d after the FFT of step %0d", channel, step),
+                      value[channel*8 +: 5], case_fields[(step * 4 + channel) * 8 + 5][4:0]);
+        exponent_ffts++;
+      end
+      if (!capture_before && status[StatusCapture])
+        capture_steps.push_back(rf_step);
+      capture_before = status[StatusCapture];
+      fft_before = status[StatusFft];
+      #150;
+    end
+    exponent_watch_running = 1'b0;
+  endtask
+
+  task automatic start_exponent_watch();
+    exponent_ffts = 0;
+    exponent_watch = 1'b1;
+    fork
+      watch_exponents();
+    join_none
+    wait (exponent_watch_running);
+  endtask
+
+  task automatic stop_exponent_watch(input int expected_ffts);
+    exponent_watch = 1'b0;
+    wait (!exponent_watch_running);
+    check_equal("FFTs whose EXPONENT was checked", exponent_ffts, expected_ffts);
   endtask
 
   // CUSTOM MICROPROGRAMS
@@ -742,6 +809,7 @@ module gusli_cal_tb;
     apb_read(AddrResults + 12'(probe * 8), data);
 
     u_monitor.restart();
+    start_exponent_watch();
     start_program(params[1]);
 
     busy_last_update = int'(params[0]) - 1;
@@ -749,6 +817,7 @@ module gusli_cal_tb;
 
     if (params[7] != 0) begin
       wait_start_wait(300000, idle_pc);
+      stop_exponent_watch(int'(params[6]));
       $display("FIGURE idle_start_ns %0d", $time);
       #21000;
       $display("FIGURE idle_end_ns %0d", $time);
@@ -758,6 +827,7 @@ module gusli_cal_tb;
     end
     else begin
       wait_halted(300000);
+      stop_exponent_watch(int'(params[6]));
     end
 
     apb_read(AddrFftCycles, data);
@@ -1408,15 +1478,16 @@ module gusli_cal_tb;
     power_up();
     load_case(case_name("fullscale_rect"));
     load_case_rams();
-    run_case_program(300000);
+    run_case_program(300000, 1'b1);
     check_case_end();
 
     core_reset(CoreResetPs);
     #300;
+    check_reset_state();
     wait_core_clock(1'b0, 3000);
     load_case("fullscale_hann");
     load_case_rams();
-    run_case_program(300000);
+    run_case_program(300000, 1'b1);
     check_case_end();
   endtask
 
@@ -1492,6 +1563,58 @@ module gusli_cal_tb;
     finish_program(300000);
     check_case_end();
     expect_register(AddrDropCount, 32'hFFFF, 32'h0, "DROP_COUNT after a missing sample");
+
+    // valid low across a frame start with no capture armed
+    core_reset(CoreResetPs);
+    #300;
+    wait_core_clock(1'b0, 3000);
+    valid_hold = 4'b1111;
+    repeat (600)
+      @(posedge clk_cap);
+    valid_hold = 4'b0000;
+    #100;
+    read_status(status);
+    check_equal("STATUS.FAULT after valid low outside a capture", status[StatusFault], 1'b0);
+    expect_register(AddrDropCount, 32'hFFFF, 32'h0, "DROP_COUNT after valid low outside a capture");
+
+    // A capture armed while valid is low must wait for the next frame start that arrives.
+    u_monitor.restart();
+    wait_frame(3);
+    valid_hold = 4'b1111;
+    start_program(params[1]);
+    wait_status_bit(StatusCapture, 1'b1, 60000);
+    if (frame_count > 380)
+      fail($sformatf("capture armed late in the frame (frame count %0d)", frame_count));
+    wait_frame(400);
+    valid_hold = 4'b0000;
+    finish_program(300000);
+    check_case_end(1'b0);
+    expect_register(AddrStepCount, 32'hFFFF, 32'h1, "STEP_COUNT after a capture armed with valid low");
+    read_status(status);
+    check_equal("STATUS.FAULT after a capture armed with valid low", status[StatusFault], 1'b0);
+    expect_register(AddrDropCount, 32'hFFFF, 32'h0, "DROP_COUNT after a capture armed with valid low");
+
+    // the last sample missing on two channels, then valid low while the FFT runs
+    core_reset(CoreResetPs);
+    #300;
+    wait_core_clock(1'b0, 3000);
+    u_monitor.restart();
+    start_program(params[1]);
+    wait_mid_capture(60000);
+    wait_frame(510);
+    valid_drop = 4'b1001;
+    @(posedge clk_cap);
+    valid_drop = 4'b0000;
+    #100;
+    read_status(status);
+    check_equal("STATUS.FAULT after a missing last sample", status[StatusFault], 1'b1);
+    wait_status_bit(StatusFft, 1'b1, 60000);
+    valid_hold = 4'b0110;
+    wait_status_bit(StatusFft, 1'b0, 60000);
+    valid_hold = 4'b0000;
+    finish_program(300000);
+    check_case_end();
+    expect_register(AddrDropCount, 32'hFFFF, 32'h0, "DROP_COUNT after missing samples");
   endtask
 
   // FAILING MEASUREMENT
@@ -1500,7 +1623,7 @@ module gusli_cal_tb;
     power_up();
     load_case(case_name("failing"));
     load_case_rams();
-    run_case_program(300000);
+    run_case_program(300000, 1'b1);
     check_case_end();
     if (alarm !== 1'b1)
       fail("alarm low after the failing case");
@@ -1510,9 +1633,145 @@ module gusli_cal_tb;
     check_equal("alarm port after ALARM_CLR", alarm, 1'b0);
   endtask
 
+  // ANALYSIS FIELDS AND RESULTS ARBITRATION
+  localparam logic [63:0] StoreBase = 64'h0000_5A5A_5A50_0000;
+  localparam int StorePasses = 8;
+
+  int store_pass = 0;
+  bit store_reading = 1'b0;
+  bit store_reader_running = 1'b0;
+  int store_reads = 0;
+
+  // Store i of the loop writes StoreBase - (i + 1) to results word i mod 128, once a pass.
+  function automatic logic [63:0] stored_value(input int pass, input int word);
+    return StoreBase - 64'(128 * pass + word + 1);
+  endfunction
+
+  task automatic read_results_under_stores();
+    logic [63:0] value;
+    int          word;
+    int          first_pass;
+    bit          known;
+    store_reader_running = 1'b1;
+    while (store_reading) begin
+      word = $urandom_range(0, 127);
+      first_pass = store_pass;
+      if (store_reads % 4 == 3)
+        read_result(word, value);
+      else begin
+        apb_read(AddrResults + 12'(word * 8), value[31:0]);
+        value[63:32] = stored_value(first_pass, word) >> 32;
+      end
+      known = 1'b0;
+      for (int pass = first_pass - 1; pass <= store_pass; pass++)
+        if (value === stored_value(pass, word))
+          known = 1'b1;
+      if (!known)
+        fail($sformatf("result word %0d read as 0x%016h in store pass %0d, written by no STORE",
+                       word, value, store_pass));
+      store_reads++;
+
+      // The pause lets the main thread take the APB between reads.
+      #25;
+    end
+    store_reader_running = 1'b0;
+  endtask
+
+  task automatic wait_store_pass_end(input int limit_ns);
+    logic [31:0] status;
+    realtime started;
+    started = $realtime;
+    do begin
+      #300;
+      read_status(status);
+    end while ((status[23:16] !== 8'd13 || status[StatusStart]) && $realtime - started < limit_ns);
+    if (status[23:16] !== 8'd13)
+      fail($sformatf("store pass %0d not ended within %0d ns (STATUS 0x%08h)", store_pass,
+                     limit_ns, status));
+  endtask
+
+  task automatic check_store_pass();
+    logic [31:0] data;
+    int          mismatches;
+    mismatches = 0;
+    for (int word = 0; word < 128; word++) begin
+      apb_read(AddrResults + 12'(word * 8), data);
+      if (data !== stored_value(store_pass, word)[31:0]) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("result word %0d low half 0x%08h after store pass %0d, expected 0x%08h",
+                         word, data, store_pass, stored_value(store_pass, word)[31:0]));
+      end
+    end
+    if (mismatches > 4)
+      fail($sformatf("%0d result words wrong after store pass %0d", mismatches, store_pass));
+  endtask
+
+  task automatic test_datapath();
+    logic [63:0] program_words [0:14];
+    logic [31:0] status;
+
+    // tone bin, expected phase and exponents held from one analysis to the next
+    power_up();
+    load_case(case_name("hold"));
+    load_case_rams();
+    run_case_program(300000, 1'b1);
+    check_case_end();
+
+    // the lanes cleared by rst_n with every unit idle
+    $display("hold case done at %0d ns", $time);
+    core_reset(CoreResetPs);
+    #300;
+    check_reset_state();
+    wait_core_clock(1'b0, 3000);
+
+    // APB reads of results words while the sequencer stores into them
+    program_words[0]  = microword(OpLoad,  CondNone, 1, SrcImm, 0, 0, 27'h5A5_A5A5);
+    program_words[1]  = microword(OpShl,   CondNone, 2, 0, 20);
+    program_words[2]  = microword(OpSet,   CondNone, 3, 0, 0, 0, 27'h200_0000);
+    program_words[3]  = microword(OpSet,   CondNone, 4, 0, 0, 0, 27'd31);
+    for (int index = 0; index < 4; index++) begin
+      program_words[4 + 2 * index] = microword(OpSub, CondNone, 5 + 2 * index, SrcImm, 0, 0, 1);
+      program_words[5 + 2 * index] = microword(OpStore, CondNone, 6 + 2 * index);
+      program_words[5 + 2 * index][36] = 1'b1;
+    end
+    program_words[11] = microword(OpStore, CondLoopZero, 12);
+    program_words[11][36] = 1'b1;
+    program_words[12] = microword(OpDec,   CondNone, 4);
+    program_words[13] = microword(OpNop,   CondStart, 13);
+    program_words[14] = microword(OpSet,   CondNone, 4, 0, 0, 0, 27'd31);
+    for (int word = 0; word < 15; word++)
+      write_microword(word, program_words[word]);
+    u_monitor.set_expected(0, 0);
+    store_pass = 0;
+    store_reads = 0;
+    start_program(32'h0);
+    $display("store program started at %0d ns", $time);
+    wait_store_pass_end(20000);
+    check_store_pass();
+    for (int pass = 1; pass < StorePasses; pass++) begin
+      store_pass = pass;
+      store_reading = 1'b1;
+      fork
+        read_results_under_stores();
+      join_none
+      wait (store_reader_running);
+      pulse_ctrl(CtrlStart);
+      wait_store_pass_end(20000);
+      store_reading = 1'b0;
+      wait (!store_reader_running);
+      check_store_pass();
+      $display("store pass %0d checked at %0d ns", pass, $time);
+    end
+    $display("%0d result reads during %0d store passes", store_reads, StorePasses - 1);
+    pulse_ctrl(CtrlHalt);
+    read_status(status);
+    check_equal("STATUS.HALTED after the store passes", status[StatusHalted], 1'b1);
+  endtask
+
   // HALT AND MICROPROGRAM LOAD
   task automatic test_halt_load();
-    logic [63:0] program_words [0:11];
+    logic [63:0] program_words [0:14];
     logic [63:0] value;
     logic [31:0] data;
     logic [31:0] status;
@@ -1530,12 +1789,15 @@ module gusli_cal_tb;
     program_words[3]  = microword(OpLoad,  CondNone,  4, SrcImm, 0, 0, 27'h3C3C);
     program_words[4]  = microword(OpTrim,  CondNone,  5, 0, 0, 0, 27'h34);
     program_words[5]  = microword(OpNop,   CondStart, 5);
-    program_words[6]  = microword(OpCmpgt, CondNone,  7, SrcImm, 0, 0, 27'h1);
-    program_words[7]  = microword(OpAlarm, CondNone,  8);
-    program_words[8]  = microword(OpNop,   CondStart, 8);
-    program_words[9]  = microword(OpSet,   CondNone,  10, 0, 0, 0, 27'h300_0000);
-    program_words[10] = microword(OpNop,   CondStart, 10);
-    program_words[11] = microword(OpHalt,  CondNone,  0);
+    program_words[6]  = microword(OpCmplt, CondNone,  7, SrcImm, 0, 0, 27'h3C3C);
+    program_words[7]  = microword(OpNop,   CondStart, 7);
+    program_words[8]  = microword(OpCmplt, CondNone,  9, SrcImm, 0, 0, 27'h3C3D);
+    program_words[9]  = microword(OpNop,   CondStart, 9);
+    program_words[10] = microword(OpAlarm, CondNone,  11);
+    program_words[11] = microword(OpNop,   CondStart, 11);
+    program_words[12] = microword(OpSet,   CondNone,  13, 0, 0, 0, 27'h300_0000);
+    program_words[13] = microword(OpNop,   CondStart, 13);
+    program_words[14] = microword(OpHalt,  CondNone,  0);
     write_limit(1, 32'h5C12_3456);
 
     // load in HALT, the address moving only on written words
@@ -1548,14 +1810,14 @@ module gusli_cal_tb;
     ram_address_shadow = 10'h001;
     microprogram_shadow[0] = program_words[0];
     microprogram_known[0] = 1'b1;
-    for (int word = 1; word < 12; word++)
+    for (int word = 1; word < 15; word++)
       write_microword(word, program_words[word]);
-    expect_register(AddrRamAddr, 32'h3FF, 32'h00C, "RAM_ADDR after the load");
-    for (int word = 0; word < 12; word++) begin
+    expect_register(AddrRamAddr, 32'h3FF, 32'h00F, "RAM_ADDR after the load");
+    for (int word = 0; word < 15; word++) begin
       read_microword(word, value);
       check_equal($sformatf("microprogram word %0d", word), value, program_words[word]);
     end
-    expect_register(AddrRamAddr, 32'h3FF, 32'h00C, "RAM_ADDR after the read-back");
+    expect_register(AddrRamAddr, 32'h3FF, 32'h00F, "RAM_ADDR after the read-back");
     read_status(status);
     check_equal("STATUS.ERROR after loading in HALT", status[31:24], 0);
 
@@ -1587,15 +1849,26 @@ module gusli_cal_tb;
     check_equal("micro-PC after RUN outside HALT", status[23:16], 5);
     check_equal("trim writes after RUN outside HALT", trim_count, 2);
 
-    // compare, alarm and its clear
+    // compares, alarm and its clear
+    // The failed compare is followed by a wait, so an alarm raised before the ALARM word shows.
     pulse_ctrl(CtrlStart);
-    wait_pc(8'd8, 5000);
+    wait_pc(8'd7, 5000);
     read_status(status);
-    check_equal("STATUS.FAIL after CMPGT", status[StatusFail], 1'b1);
+    check_equal("STATUS.FAIL after CMPLT of equal values", status[StatusFail], 1'b0);
+    pulse_ctrl(CtrlStart);
+    wait_pc(8'd9, 5000);
+    read_status(status);
+    check_equal("STATUS.FAIL after a failing CMPLT", status[StatusFail], 1'b1);
+    check_equal("STATUS.ALARM before ALARM", status[StatusAlarm], 1'b0);
+    check_equal("alarm port before ALARM", alarm, 1'b0);
+    pulse_ctrl(CtrlStart);
+    wait_pc(8'd11, 5000);
+    read_status(status);
+    check_equal("STATUS.FAIL after ALARM", status[StatusFail], 1'b1);
     check_equal("STATUS.ALARM after ALARM", status[StatusAlarm], 1'b1);
     check_equal("alarm port after ALARM", alarm, 1'b1);
     pulse_ctrl(CtrlStart);
-    wait_pc(8'd10, 5000);
+    wait_pc(8'd13, 5000);
     read_status(status);
     check_equal("STATUS.FAIL after SET", status[StatusFail], 1'b0);
     check_equal("alarm port after SET", alarm, 1'b1);
@@ -1621,10 +1894,12 @@ module gusli_cal_tb;
     u_monitor.restart();
     sequencer_quiet = 1'b0;
     start_program(32'h0);
-    wait_pc(8'd8, 5000);
+    wait_pc(8'd7, 5000);
     check_equal("trim writes on the second run", trim_count, 2);
-    pulse_ctrl(CtrlStart);
-    wait_pc(8'd10, 5000);
+    for (int wait_word = 9; wait_word <= 13; wait_word += 2) begin
+      pulse_ctrl(CtrlStart);
+      wait_pc(8'(wait_word), 5000);
+    end
     pulse_ctrl(CtrlStart);
     wait_halted(5000);
     pulse_ctrl(CtrlAlarmClr);
@@ -1657,6 +1932,7 @@ module gusli_cal_tb;
     void'($urandom(seed));
 
     period_ps = int'(period_ns * 1000.0);
+    fast_period_ps = period_ps;
     fast_start_ps = $urandom_range(0, period_ps - 1);
     safe_start_ps = $urandom_range(0, 2499);
     cap_start_ps = $urandom_range(0, 6249);
@@ -1686,6 +1962,7 @@ module gusli_cal_tb;
       "capture_fault": test_capture_fault();
       "failing":       test_failing();
       "halt_load":     test_halt_load();
+      "datapath":      test_datapath();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

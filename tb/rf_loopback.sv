@@ -5,6 +5,7 @@ module rf_loopback (
   input  logic        cap_rst_n,
   input  int          step,             // RF setting now applied
   input  logic [3:0]  valid_drop,       // hold valid low for one cycle on these channels
+  input  logic [3:0]  valid_hold,       // valid low on these channels while set
   output logic [3:0]  cap_valid,
   output logic [15:0] cap_i0,
   output logic [15:0] cap_q0,
@@ -60,7 +61,11 @@ module rf_loopback (
       applied_step = 0;
     for (int channel = 0; channel < 4; channel++) begin
       word = samples[(applied_step * 4 + channel) * 512 + next_count];
-      cap_valid[channel] = !drop_pending[channel];
+      cap_valid[channel] = !drop_pending[channel] && !valid_hold[channel];
+
+      // A sample without its valid carries other data, so that taking it shows in the results.
+      if (!cap_valid[channel])
+        word = ~word ^ 32'h5A5A_A5A5;
       case (channel)
         0: {cap_i0, cap_q0} = word;
         1: {cap_i1, cap_q1} = word;

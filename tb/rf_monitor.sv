@@ -12,6 +12,9 @@ module rf_monitor (
   input  logic        armed,            // reset has acted, outputs are judged
   input  logic        in_reset,         // outputs may return to their reset values
   input  logic        quiet,            // no strobe and no alarm allowed
+  input  logic        on_safe,          // mon_ack
+  input  logic        clocks_steady,    // clk_fast and clk_safe both running
+  input  int          fast_period_ps,
   output int          step,             // RF step now applied, for the loopback
   output int          update_count,
   output int          trim_count,
@@ -122,6 +125,73 @@ module rf_monitor (
     trim_seen = (rf_trim_we === 1'b1);
     trim_value = {rf_trim_addr, rf_trim_data};
   end
+
+  // STROBE WIDTH CHECK
+  // A strobe is one core cycle wide. Away from a clock switch or a stopped source that is exactly
+  // one period of the clock in use, and near one it is more than zero and less than a switch gap
+  // plus a cycle.
+  realtime switch_time = -1.0e9;
+  realtime update_rise = -1.0;
+  realtime trim_rise = -1.0;
+  int      update_widths_checked = 0;
+  int      trim_widths_checked = 0;
+
+  always @(on_safe or clocks_steady)
+    switch_time = $realtime;
+
+  task automatic check_width(input string name, input realtime rise, input bit reset_seen);
+    realtime fall;
+    realtime width;
+    realtime expected;
+    bit      safe_at_rise;
+    fall = $realtime;
+    width = fall - rise;
+    safe_at_rise = on_safe;
+    if (rise < 0.0 || reset_seen || in_reset)
+      return;
+    if (width <= 0.0)
+      fail($sformatf("%s high for %0.3f ns", name, width));
+    #100;
+    if (in_reset)
+      return;
+    if (switch_time < rise - 100.0 && clocks_steady) begin
+      expected = safe_at_rise ? 2.5 : fast_period_ps / 1000.0;
+      if (width < expected - 0.002 || width > expected + 0.002)
+        fail($sformatf("%s high for %0.3f ns, one core cycle is %0.3f ns", name, width, expected));
+    end
+    else if (width >= 15.0)
+      fail($sformatf("%s high for %0.3f ns across a clock switch", name, width));
+    if (name == "rf_update")
+      update_widths_checked++;
+    else
+      trim_widths_checked++;
+  endtask
+
+  bit update_reset_seen = 1'b0;
+  bit trim_reset_seen = 1'b0;
+
+  always @(posedge rf_update) begin
+    update_rise = $realtime;
+    update_reset_seen = in_reset;
+  end
+  always @(posedge in_reset) begin
+    update_reset_seen = 1'b1;
+    trim_reset_seen = 1'b1;
+  end
+  always @(negedge rf_update)
+    if (armed)
+      fork
+        check_width("rf_update", update_rise, update_reset_seen);
+      join_none
+  always @(posedge rf_trim_we) begin
+    trim_rise = $realtime;
+    trim_reset_seen = in_reset;
+  end
+  always @(negedge rf_trim_we)
+    if (armed)
+      fork
+        check_width("rf_trim_we", trim_rise, trim_reset_seen);
+      join_none
 
   // ALARM AND STROBE QUIET CHECK
   always @(posedge clk_cap) begin

@@ -18,7 +18,8 @@ proc um {value} {
 }
 
 # OUTLINE
-# 1.3:1 at 53% of the synthesized cell and macro area, snapped to sites and rows.
+# 1.3:1 at 53% of the synthesized cell and macro area, snapped down to sites and rows so that the
+# starting utilization is no lower.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,8 +36,8 @@ set aspect 1.3
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect / $row_height)}]
+set core_width [expr {$site_width * floor(sqrt($core_area * $aspect) / $site_width)}]
+set core_height [expr {$row_height * floor($core_width / $aspect / $row_height)}]
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -162,9 +163,14 @@ set east_x [expr {$core_right - $wide_width}]
 place_sram $microprogram $east_x [expr {$core_top - $microprogram_height - $track_snap}] MX
 place_sram $results $east_x [expr {$core_top - $microprogram_height - $pin_channel - $results_height}] MX
 place_sram $limits [expr {$core_right - $bank_width}] $south_row R0
+# HALOS
+# Each SRAM keeps a 2 um halo, the same keep-out in which the tap step cuts the rows, so no cell
+# sits against a macro edge where its pins could not be reached.
+set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
+        odb::dbBox_create $inst $halo $halo $halo $halo
     }
 }
 

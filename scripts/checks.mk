@@ -1,0 +1,58 @@
+# PROJECT CHECKS
+# Targets that the sign-off command does not measure. Each fails when its input is missing.
+CHECK_OPENROAD := openroad -no_init -no_splash -exit
+CHECK_THREADS := $(shell t=$${THREADS:-4}; [ $$t -gt 4 ] && t=4; echo $$t)
+
+FLOORPLAN_DB ?= $(BUILD)/3_1_global.odb
+SCAN_DB ?= $(BUILD)/3_scan.odb
+CLOCK_DB ?= $(BUILD)/4_cts.odb
+VT_DB ?= $(BUILD)/3_place.odb
+POWER_DB ?= $(BUILD)/6_final.odb
+CLOCK_MODES := fast mon
+CLOCK_CORNERS := SS FF
+
+RESET_INPUTS := scripts/reset_sim scripts/reset_sim.sv scripts/cell_models.py scripts/netlist_ports.py \
+	doc/interface.rst $(wildcard sim/*.v) $(RTL)
+
+.PHONY: check-reset check-floorplan check-floorplan-scan check-clocks check-vt check-power check-selftest
+
+# FOUR-STATE RESET SIMULATION
+check-reset: $(RESET_INPUTS) $(BUILD)/1_synth.v
+	scripts/reset_sim --rtl --netlist $(BUILD)/1_synth.v
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: scripts/check_floorplan.tcl $(FLOORPLAN_DB) flow/floorplan.tcl
+	CHECK_DB=$(FLOORPLAN_DB) CHECK_SCAN=0 $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-scan: scripts/check_floorplan.tcl $(SCAN_DB) $(dir $(SCAN_DB))scan_chains.txt
+	CHECK_DB=$(SCAN_DB) CHECK_SCAN=1 SCAN_CHAINS=$(dir $(SCAN_DB))scan_chains.txt \
+	    $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+# CLOCK TREE
+# Every mode and corner runs, and the target fails if any of them missed.
+check-clocks: scripts/clock_report.tcl $(CLOCK_DB) $(SDC) flow/setup.tcl
+	@mkdir -p build/checks
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	    for corner in $(CLOCK_CORNERS); do \
+	        log=build/checks/clock_$${mode}_$$corner.log; \
+	        CHECK_DB=$(CLOCK_DB) FLOW_MODE=$$mode FLOW_CORNER=$$corner THREADS=$(CHECK_THREADS) \
+	            $(CHECK_OPENROAD) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+	        grep -v 'STA-1212' $$log | grep -E '^(clock_report|FAIL|  |Error)'; \
+	    done; \
+	done; \
+	exit $$status
+
+# THRESHOLD SHARE
+check-vt: scripts/vt_share.tcl $(VT_DB)
+	CHECK_DB=$(VT_DB) $(CHECK_OPENROAD) scripts/vt_share.tcl
+
+# IDLE POWER
+check-power: scripts/idle_power scripts/power_harness.sv scripts/power_report.tcl scripts/cell_models.py \
+	    scripts/netlist_ports.py $(POWER_DB) $(wildcard tb/*.sv) $(SDC)
+	THREADS=$(CHECK_THREADS) scripts/idle_power --db $(POWER_DB)
+
+# SELF-TEST ON DAMAGED COPIES
+check-selftest: scripts/selftest.sh $(RESET_INPUTS) scripts/check_floorplan.tcl scripts/clock_report.tcl \
+	    scripts/vt_share.tcl scripts/idle_power scripts/power_report.tcl $(BUILD)/1_synth.v $(FLOORPLAN_DB)
+	THREADS=$(CHECK_THREADS) NETLIST=$(BUILD)/1_synth.v DATABASE=$(FLOORPLAN_DB) scripts/selftest.sh

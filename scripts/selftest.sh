@@ -1,0 +1,160 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+NETLIST=${NETLIST:-build/flow/1_synth.v}
+DATABASE=${DATABASE:-build/flow/3_1_global.odb}
+SCAN_DB=${SCAN_DB:-build/flow/3_scan.odb}
+WORK=${WORK:-build/checks/selftest}
+OPENROAD="openroad -no_init -no_splash -exit"
+export THREADS=${THREADS:-4}
+
+for input in "$NETLIST" "$DATABASE"; do
+    if [ ! -f "$input" ]; then
+        echo "selftest: FAIL input $input not found"
+        exit 1
+    fi
+done
+rm -rf "$WORK"
+mkdir -p "$WORK"
+failures=0
+
+# Runs a check that must fail and print the expected reason.
+expect_failure() {
+    local name=$1 reason=$2
+    shift 2
+    local log="$WORK/$name.log"
+    if "$@" > "$log" 2>&1; then
+        echo "selftest: FAIL $name passed on a damaged input (log $log)"
+        failures=$((failures + 1))
+    elif ! grep -q -E -- "$reason" "$log"; then
+        echo "selftest: FAIL $name failed without '$reason' (log $log)"
+        failures=$((failures + 1))
+    else
+        echo "selftest: ok   $name: $(grep -m1 -E -- "$reason" "$log" | cut -c1-120)"
+    fi
+}
+
+# RESET SIMULATION
+# rf_update loses its driver, and the interface notes lose the reset lengths.
+sed 's/\.Y(rf_update)/.Y(rf_update_cut)/' "$NETLIST" > "$WORK/cut_rf_update.v"
+if cmp -s "$NETLIST" "$WORK/cut_rf_update.v"; then
+    echo "selftest: FAIL the driver of rf_update was not found in $NETLIST"
+    failures=$((failures + 1))
+else
+    expect_failure reset_sim_output "rf_update is unknown" \
+        scripts/reset_sim --netlist "$WORK/cut_rf_update.v" --build "$WORK/reset_sim"
+fi
+sed 's/cycles of clk_cap/clk_cap cycles/' doc/interface.rst > "$WORK/interface.rst"
+expect_failure reset_sim_lengths "minimum length of cap_rst_n cannot be read" \
+    scripts/reset_sim --rtl --interface "$WORK/interface.rst" --build "$WORK/reset_sim"
+expect_failure reset_sim_netlist "not found" scripts/reset_sim --netlist "$WORK/missing.v" --build "$WORK/reset_sim"
+
+# DAMAGED DATABASE
+# A north bank turned to R0, a macro left movable, a capture port moved to the east edge and
+# every cell swapped to its SLVT flavour.
+cat > "$WORK/damage.tcl" <<EOF
+read_db $DATABASE
+set block [ord::get_db_block]
+set db [ord::get_db]
+set bank [\$block findInst {lane\\[0\\].fft_unit.banks\\[0\\].memory.macro}]
+if {\$bank eq "NULL"} { error "bank not found" }
+\$bank setPlacementStatus PLACED
+\$bank setOrient R0
+set die [\$block getDieArea]
+set pin [lindex [[\$block findBTerm clk_cap] getBPins] 0]
+set box [lindex [\$pin getBoxes] 0]
+set layer [\$box getTechLayer]
+odb::dbBox_destroy \$box
+odb::dbBox_create \$pin \$layer [expr {[\$die xMax] - 100}] 50000 [\$die xMax] 50100
+foreach inst [\$block getInsts] {
+    set name [[\$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(L|R)\$} \$name {_ASAP7_75t_SL} twin]} {
+        set master [\$db findMaster \$twin]
+        if {\$master ne "NULL"} { \$inst swapMaster \$master }
+    }
+}
+write_db $WORK/damaged.odb
+EOF
+if ! $OPENROAD "$WORK/damage.tcl" > "$WORK/damage.log" 2>&1 || [ ! -f "$WORK/damaged.odb" ]; then
+    echo "selftest: FAIL the damaged database could not be written (log $WORK/damage.log)"
+    failures=$((failures + 1))
+else
+    expect_failure floorplan_orientation "north bank .* is R0" \
+        env CHECK_DB="$WORK/damaged.odb" CHECK_SCAN=0 $OPENROAD scripts/check_floorplan.tcl
+    expect_failure floorplan_fixed "not placed and fixed" \
+        env CHECK_DB="$WORK/damaged.odb" CHECK_SCAN=0 $OPENROAD scripts/check_floorplan.tcl
+    expect_failure floorplan_pin_side "port clk_cap is on the east edge" \
+        env CHECK_DB="$WORK/damaged.odb" CHECK_SCAN=0 $OPENROAD scripts/check_floorplan.tcl
+    expect_failure vt_share "SLVT share .* above 25%" \
+        env CHECK_DB="$WORK/damaged.odb" $OPENROAD scripts/vt_share.tcl
+fi
+expect_failure floorplan_missing "database .* not found" \
+    env CHECK_DB="$WORK/missing.odb" $OPENROAD scripts/check_floorplan.tcl
+expect_failure floorplan_no_scan "scan is expected, but the database holds no scan flop" \
+    env CHECK_DB="$DATABASE" CHECK_SCAN=1 SCAN_CHAINS="$WORK/missing.txt" $OPENROAD scripts/check_floorplan.tcl
+expect_failure vt_missing "database .* not found" env CHECK_DB="$WORK/missing.odb" $OPENROAD scripts/vt_share.tcl
+
+# SCAN CHAINS
+# With a scan database, one chain loses a link in its list.
+if [ -f "$SCAN_DB" ] && [ -f "$(dirname "$SCAN_DB")/scan_chains.txt" ]; then
+    awk 'NR == 1 || !($1 == 3 && $2 == 100)' "$(dirname "$SCAN_DB")/scan_chains.txt" > "$WORK/scan_chains.txt"
+    expect_failure floorplan_chain "line [0-9]+: position 101, expected 100" \
+        env CHECK_DB="$SCAN_DB" CHECK_SCAN=1 SCAN_CHAINS="$WORK/scan_chains.txt" $OPENROAD scripts/check_floorplan.tcl
+    python3 - "$(dirname "$SCAN_DB")/scan_chains.txt" "$WORK/scan_swapped.txt" <<'EOF'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+index = next(number for number, line in enumerate(lines) if line.split()[:2] == ["3", "100"])
+first, second = lines[index].split(), lines[index + 1].split()
+first[2:], second[2:] = second[2:], first[2:]
+lines[index], lines[index + 1] = " ".join(first), " ".join(second)
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+EOF
+    expect_failure floorplan_chain_order "chain 3: .* does not reach" \
+        env CHECK_DB="$SCAN_DB" CHECK_SCAN=1 SCAN_CHAINS="$WORK/scan_swapped.txt" $OPENROAD scripts/check_floorplan.tcl
+else
+    echo "selftest: note no scan database at $SCAN_DB, chain damage not tried"
+fi
+
+# CLOCK REPORT
+# The floorplan or global placement has no clock tree.
+expect_failure clock_no_tree "no clock tree in" \
+    env CHECK_DB="$DATABASE" FLOW_MODE=fast FLOW_CORNER=SS $OPENROAD scripts/clock_report.tcl
+expect_failure clock_missing_spef "parasitics .* not found" \
+    env CHECK_DB="$DATABASE" CHECK_SPEF="$WORK/missing.spef" FLOW_MODE=fast FLOW_CORNER=SS $OPENROAD scripts/clock_report.tcl
+expect_failure clock_mode "mode shift is not fast or mon" \
+    env CHECK_DB="$DATABASE" FLOW_MODE=shift $OPENROAD scripts/clock_report.tcl
+
+# IDLE POWER
+# Activity for another design annotates no pin, and a missing database stops the run.
+cat > "$WORK/foreign.saif" <<'EOF'
+(SAIFILE
+(SAIFVERSION "2.0")
+(DIRECTION "backward")
+(DESIGN "other")
+(DIVIDER / )
+(TIMESCALE 1 ps)
+(DURATION 1000)
+(INSTANCE power_harness
+  (INSTANCE bench
+    (INSTANCE dut
+      (INSTANCE core
+        (NET
+          (no_such_net (T0 500) (T1 500) (TX 0) (TC 10) (IG 0))
+        )
+      )
+    )
+  )
+)
+)
+EOF
+expect_failure power_annotation "of the pins annotated|FAIL .*SAIF|Error" \
+    env CHECK_DB="$DATABASE" POWER_SAIF="$WORK/foreign.saif" POWER_SCOPE=power_harness/bench/dut/core \
+    $OPENROAD scripts/power_report.tcl
+expect_failure power_missing "database .* not found" scripts/idle_power --db "$WORK/missing.odb" --build "$WORK/idle_power"
+
+if [ $failures -gt 0 ]; then
+    echo "selftest: FAIL, $failures check(s) did not fail as they should"
+    exit 1
+fi
+echo "selftest: PASS, every check failed on its damaged input"

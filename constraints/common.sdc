@@ -107,6 +107,13 @@ if {$sdc_mode eq "shift"} {
     set_output_delay {*}$rf_edge -max $rf_delay [get_ports {rf_* alarm}]
     set_output_delay {*}$rf_edge -min 0 [get_ports {rf_* alarm}]
 
+    # SCAN INPUTS
+    # The chains' inputs reach only scan data pins, which scan_en holds off in this mode. They keep
+    # the shift budget on scan_clk, which clocks nothing here, so that no input is left without a
+    # delay.
+    set_input_delay -clock scan_clk -max 4000 [get_ports scan_in*]
+    set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
+
     # APB INTERFACE
     set apb_edge [at_mean_arrival pclk]
     set_input_delay {*}$apb_edge -max 4000 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_presetn}]

@@ -68,9 +68,11 @@ tee -q -o $report_dir/synth_units.txt stat {*}$liberty_args -liberty [lindex $ma
     -liberty [lindex $macro_files 1] -liberty [lindex $macro_files 2]
 
 # FLAT NETLIST
+# Inner buses are split so that every register keeps a one-bit name; the ports stay buses, as in
+# the RTL, for the gate-level runs.
 flatten
 opt_clean -purge
-splitnets -ports
+splitnets
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge

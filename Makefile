@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 .PHONY: all synth floorplan place reports picture ci-place clean FORCE
 .DELETE_ON_ERROR:
 
-all: reports picture
+all: reports picture $(BUILD)/6_final.gds views
 
 # CONTENT STAMPS
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a
@@ -31,11 +31,9 @@ $(STAMPS)/floorplan: $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl FORCE
 	$(call update_stamp,$(TOOLS))
 $(STAMPS)/pdn: $(BUILD)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl FORCE
 	$(call update_stamp,$(TOOLS))
-SCAN_HOOKS := $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl)
-
-$(STAMPS)/global: $(BUILD)/2_pdn.odb flow/setup.tcl flow/place.tcl $(SCAN_HOOKS) $(SDC) FORCE
+$(STAMPS)/global: $(BUILD)/2_pdn.odb flow/setup.tcl flow/place.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
-$(STAMPS)/place: $(BUILD)/2_pdn.odb flow/setup.tcl flow/place.tcl $(SCAN_HOOKS) $(SDC) FORCE
+$(STAMPS)/place: $(BUILD)/2_pdn.odb flow/setup.tcl flow/place.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
 $(STAMPS)/reports: $(BUILD)/3_place.odb flow/setup.tcl flow/report.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
@@ -88,6 +86,46 @@ picture: runs/placed.png
 runs/placed.png: $(STAMPS)/picture
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
+
+# BACK END AND PROJECT CHECKS
+include flow/backend.mk
+include scripts/checks.mk
+
+# CONTINUOUS INTEGRATION
+# The bench with mutants, the model's self-checks, the flow through global placement with its
+# checks, the early sign-off run on the placed database and the floorplan targets.
+SIGNOFF_CONFIG := signoff/gusli_cal.toml
+.PHONY: ci model-test signoff signoff-checks
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; \
+	run() { name=$$1; shift; echo "=== $$name"; if "$$@"; then passed=$$((passed + 1)); echo "ci: $$name passed"; \
+	        else failed=$$((failed + 1)); echo "ci: $$name FAILED"; fi; }; \
+	run model python3 model/test_model.py; \
+	run signoff-function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/ci/function; \
+	run flow-global $(MAKE) --no-print-directory ci-place; \
+	run signoff-early signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_1_global.odb -j 4; \
+	run floorplan $(MAKE) --no-print-directory check-floorplan; \
+	run reset $(MAKE) --no-print-directory check-reset; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+model-test:
+	python3 model/test_model.py
+
+# SIGN-OFF
+# Everything from a clean checkout to GDS and the views, then the sign-off command and the
+# project's own checks of what it does not measure.
+signoff: $(BUILD)/6_final.gds views
+	signoff run $(SIGNOFF_CONFIG) -j 4 | tee build/signoff.txt
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-checks:
+	@status=0; \
+	for target in check-reset check-floorplan check-floorplan-scan check-scan check-clocks check-vt check-power; do \
+	    $(MAKE) --no-print-directory $$target || { echo "$$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -107,13 +107,6 @@ if {$sdc_mode eq "shift"} {
     set_output_delay {*}$rf_edge -max $rf_delay [get_ports {rf_* alarm}]
     set_output_delay {*}$rf_edge -min 0 [get_ports {rf_* alarm}]
 
-    # SCAN INPUTS
-    # The chains' inputs reach only scan data pins, which scan_en holds off in this mode. They keep
-    # the shift budget on scan_clk, which clocks nothing here, so that no input is left without a
-    # delay.
-    set_input_delay -clock scan_clk -max 4000 [get_ports scan_in*]
-    set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
-
     # APB INTERFACE
     set apb_edge [at_mean_arrival pclk]
     set_input_delay {*}$apb_edge -max 4000 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_presetn}]
@@ -150,6 +143,16 @@ if {$sdc_mode eq "shift"} {
     set apb_reset_stage [sdc_cells *apb_reset_core_sync.meta*]
     set_max_delay -ignore_clock_latency [expr {4000 + $crossing_bound}] -from [get_ports apb_presetn] -to $apb_reset_stage
     set_false_path -hold -from [get_ports apb_presetn] -to $apb_reset_stage  ;# asynchronous reset
+
+    # SCAN INPUTS
+    # The chains' inputs reach only scan data pins, which scan_en holds off in this mode. They keep
+    # the shift budget on scan_clk, which is asynchronous to the functional clocks, and their paths
+    # into functional flops are bounded like the other asynchronous inputs, counted from the port's
+    # delay.
+    set_input_delay -clock scan_clk -max 4000 [get_ports scan_in*]
+    set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
+    set_max_delay -ignore_clock_latency [expr {4000 + $crossing_bound}] -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
 
     # CROSSINGS
     # Every level that crosses between clocks enters the first stage of a two-flop synchronizer

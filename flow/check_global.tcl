@@ -59,7 +59,9 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 
 # SUPPLY CONNECTIONS
-# Every supply pin of every instance is on the net of its kind, and each net is one connected grid.
+# Every supply pin of every instance is on the net of its kind, and each net is one connected grid
+# that reaches every macro. Cells are not on rows before legalization, so the grid check leaves
+# them out.
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]
@@ -72,7 +74,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
         lappend failures "power grid $net: $message"
     }
 }

@@ -53,6 +53,27 @@ proc is_buffer {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
+# Moves the given loads of a net behind a new buffer beside them. The edit is made in the database
+# with dont_touch lifted for it, since the resizer refuses dont_touch loads. The new net must not
+# share the buffer's name, or a SPEF reader takes its nodes for the buffer's pins.
+proc buffer_loads {net iterms master name x y} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set local [odb::dbNet_create $::block ${name}_net]
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        set locked [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $local
+        $inst setDoNotTouch $locked
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $local
+    return $local
+}
+
 proc place_near {inst x y} {
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
     $inst setPlacementStatus PLACED
@@ -257,18 +278,8 @@ foreach inst [concat $core_join $source_gates $scan_muxes $inverters $root_gates
         set net [$iterm getNet]
         set driver [driver_inst $net]
         if {$driver ne "NULL" && ([string match TIE* [[$driver getMaster] getName]] || [$driver isDoNotTouch])} continue
-        # Made in the database with dont_touch lifted for the edit, since the resizer refuses such a load.
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] clock_cell_input_$isolated]
         lassign [$inst getLocation] x y
-        $buffer setLocation $x [expr {$y + $row}]
-        $buffer setPlacementStatus PLACED
-        set local [odb::dbNet_create $block clock_cell_input_$isolated]
-        $inst setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $local
-        $inst setDoNotTouch 1
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $local
+        buffer_loads $net [list $iterm] BUFx2_ASAP7_75t_L clock_cell_input_$isolated $x [expr {$y + $row}]
         incr isolated
     }
 }
@@ -282,9 +293,17 @@ set port_box [$scan_port getBBox]
 insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net scan_clk -buffer_name scan_clk_buffer \
     -location [list [expr {[$port_box xMin] / $dbu}] [expr {[[$block getCoreArea] yMin] / $dbu + 0.5}]]
 
+# CORE TRUNK
+# An SLVT buffer beside the joining cell drives the root gates, which would load the AO221 with
+# about 25 fF.
+lassign [$core_join getLocation] x y
+set core_loads [lmap iterm [$core_clock getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set core_clock [buffer_loads $core_clock $core_loads BUFx16f_ASAP7_75t_SL core_trunk $x [expr {$y + $row}]]
+
 # FREE-RUNNING TAPS
 # The registers on the core clock and on clk_cap that no root gate serves move behind one SLVT
-# buffer each, beside the mux, so that their tree is built and padded like a gated one.
+# buffer each, beside the mux, so that their tree is built and padded like a gated one. The tap
+# buffer is a BUFx16f: the tree builder skips a net whose driver is one of its own tree buffers.
 set taps {}
 foreach {net name} [list $core_clock core_free $cap_clock cap_free] {
     set pins {}
@@ -295,7 +314,7 @@ foreach {net name} [list $core_clock core_free $cap_clock cap_free] {
         }
     }
     lassign [[driver_inst $net] getLocation] x y
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$net getName] -load_pins $pins \
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [$net getName] -load_pins $pins \
         -buffer_name ${name}_buffer -net_name clk_$name -location [list [expr {$x / $dbu}] [expr {$y / $dbu + 0.54}]]
     lappend taps [$moved getNet]
 }
@@ -310,15 +329,19 @@ foreach mux $scan_muxes {
 detailed_placement
 
 # TREES BELOW THE TAPS
-# One tree for each tap, on BUFx12f. Clock wires are estimated on M5, where they run.
+# One tree for each tap, on SLVT BUFx12f: in LVT the lane trees alone took about 170 ps of the
+# 350 ps insertion. The few hundred tree buffers are a small part of the SLVT share. Clock wires
+# are estimated on M5, where they run.
 set tap_names [lmap net $taps {$net getName}]
 puts "cts: trees below [join $tap_names {, }]"
-clock_tree_synthesis -clk_nets $tap_names -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
-    -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -clk_nets $tap_names -buf_list {BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 -repair_clock_nets
 set taps [lmap name $tap_names {$block findNet $name}]
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the leaf net of its own tree whose driver lies nearest to the pin.
+# An SRAM clock pin loads 25 fF, as much as a whole leaf cluster, so each SRAM gets a leaf buffer
+# of its own beside its pin, driven by the parent of the nearest leaf of its own tree. It is then
+# clocked with the registers around it.
 foreach {inst name} $sram_clocks {
     set iterm [$inst findITerm clk]
     set pin_box [$iterm getBBox]
@@ -331,12 +354,18 @@ foreach {inst name} $sram_clocks {
         lassign [$driver getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
-            set best $leaf
+            set best $driver
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "cts: %s on %s, %.1f um from its driver" [$inst getName] [$best getName] [expr {$best_distance / $dbu}]]
+    set parent [[$best findITerm A] getNet]
+    if {![is_buffer $best]} {
+        set parent [$block findNet $name]
+    }
+    set leaf_name "sram_clock_[string map {. _ \\ {} [ {} ] {}} [$inst getName]]"
+    set leaf [buffer_loads $parent {} BUFx12f_ASAP7_75t_SL $leaf_name $pin_x $pin_y]
+    $iterm connect $leaf
+    puts [format "cts: %s below %s" [$inst getName] [$parent getName]]
 }
 detailed_placement
 
@@ -367,48 +396,47 @@ proc tap_root {net} {
     }
 }
 proc branch_latency {net} {
-    set latest 0.0
-    set earliest 1e9
+    set arrivals {}
     foreach {leaf sinks} [clock_leaves $net] {
         foreach iterm $sinks {
             set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             set arrival [get_property $pin arrival_max_rise]
-            if {$arrival eq "" || $arrival > 1e6} continue
-            set latest [expr {max($latest, $arrival)}]
-            set earliest [expr {min($earliest, $arrival)}]
-        }
-    }
-    return [list $earliest $latest]
-}
-set pad_cell BUFx4_ASAP7_75t_L
-set pad_delay 18.0
-set pads 0
-for {set round 0} {$round < 10} {incr round} {
-    set longest [dict create]
-    set latency [dict create]
-    foreach net $taps {
-        set root [tap_root $net]
-        lassign [branch_latency $net] earliest latest
-        dict set latency [$net getName] $latest
-        if {![dict exists $longest $root] || [dict get $longest $root] < $latest} {
-            dict set longest $root $latest
-        }
-    }
-    set padded 0
-    foreach net $taps {
-        set root [tap_root $net]
-        set short [expr {[dict get $longest $root] - [dict get $latency [$net getName]]}]
-        if {$short < $pad_delay} continue
-        # Inserted ahead of the loads, since the gates that drive the taps are dont_touch.
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$arrival ne "" && $arrival < 1e6} {
+                lappend arrivals $arrival
             }
         }
-        lassign [[driver_inst $net] getLocation] x y
-        insert_buffer -buffer_cell $pad_cell -net [$net getName] -load_pins $loads -buffer_name clock_pad_$pads \
-            -location [list [expr {$x / $dbu}] [expr {$y / $dbu + 0.27}]]
+    }
+    set arrivals [lsort -real $arrivals]
+    return [list [lindex $arrivals 0] [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals end]]
+}
+
+set unpadded [dict create]
+foreach net $taps {
+    dict set unpadded [$net getName] [branch_latency $net]
+}
+
+# The median sink of each branch is brought to within a pad delay below the latest median of its
+# root before padding, one pad a round. The target stays fixed, so that a pad that overshoots does
+# not raise every other branch after it.
+set target [dict create]
+foreach net $taps {
+    set root [tap_root $net]
+    set middle [lindex [dict get $unpadded [$net getName]] 1]
+    if {![dict exists $target $root] || [dict get $target $root] < $middle} {
+        dict set target $root $middle
+    }
+}
+set pad_cell BUFx2_ASAP7_75t_L
+set pad_delay 20.0
+set pads 0
+for {set round 0} {$round < 8} {incr round} {
+    set padded 0
+    foreach net $taps {
+        set short [expr {[dict get $target [tap_root $net]] - [lindex [branch_latency $net] 1]}]
+        if {$short < $pad_delay} continue
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        lassign [[[lindex $loads 0] getInst] getLocation] x y
+        buffer_loads $net $loads $pad_cell clock_pad_$pads $x [expr {$y + $row}]
         incr pads
         incr padded
     }
@@ -419,19 +447,26 @@ for {set round 0} {$round < 10} {incr round} {
 puts "cts: $pads pad buffers"
 set report [open $report_dir/cts_branches.txt w]
 foreach net $taps {
-    lassign [branch_latency $net] earliest latest
-    puts $report [format "%-40s %-28s %7.1f %7.1f" [$net getName] [tap_root $net] $earliest $latest]
+    puts $report [format "%-40s %-28s %s  padded %s" [$net getName] [tap_root $net] \
+        [join [lmap value [dict get $unpadded [$net getName]] {format %6.1f $value}]] \
+        [join [lmap value [branch_latency $net] {format %6.1f $value}]]]
 }
 close $report
 
 write_db $build_dir/4_0_tree.odb
+if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "tree"} {
+    exit
+}
 
 # TIMING REPAIR
 # Slew and capacitance first, then setup and hold together at SS and FF, with a hold margin for
 # the difference between estimated and extracted parasitics.
 repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin 10 -hold_margin 20 -repair_tns 100 -max_utilization 75
+# The kit's delay cells, barred from synthesis and repair by *xp*, serve hold here: the capture
+# inputs need about the clk_cap insertion as data delay.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -setup -hold -setup_margin 10 -hold_margin 10 -repair_tns 100 -max_utilization 75
 detailed_placement
 optimize_mirroring
 detailed_placement

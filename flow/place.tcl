@@ -8,14 +8,8 @@ set_dont_use $dont_use_cells
 # CLOCK CELLS OF THE RTL
 # The gates, scan muxes and joining cell are sized in the RTL for the clock budget and stay as
 # they are.
-set_dont_touch [get_cells -quiet -filter "ref_name =~ ICG*"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 set_dont_touch [get_cells -hierarchical {*_scan_mux.ao22 *_scan_mux.select_inverter *.core_join.ao221}]
-
-# SCAN SWAP HOOK
-# The scan stage swaps DFFHQN for SDFH here, before any cell is placed.
-if {[file exists flow/scan_swap.tcl]} {
-    source flow/scan_swap.tcl
-}
 
 # PORT BUFFERS AND TIES
 buffer_ports -inputs -outputs
@@ -48,12 +42,6 @@ global_connect
 write_db $build_dir/3_1_global.odb
 if {[info exists ::env(FLOW_STOP)] && $::env(FLOW_STOP) eq "global"} {
     exit
-}
-
-# SCAN STITCH HOOK
-# The scan stage stitches chains here, by location, before repair.
-if {[file exists flow/scan_stitch.tcl]} {
-    source flow/scan_stitch.tcl
 }
 
 # ELECTRICAL REPAIR

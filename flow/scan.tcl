@@ -170,8 +170,10 @@ foreach inst $flops {
 
 # CHAIN ORDER
 # The small domains go first and the core tree last, so a chain changes domain at most where the
-# order moves on to the next root. Each domain is ordered along vertical strips from west to
-# east, up one strip and down the next, and the order is cut into equal chains.
+# order moves on to the next root. Within a root, the flops of each leaf clock net stay together,
+# so that neighbours in a chain share a branch of the tree and differ little in clock arrival.
+# Each group is ordered along vertical strips from west to east, up one strip and down the next,
+# and the whole order is cut into equal chains.
 set strip [expr {round(5.4 * $dbu)}]
 proc by_strip {insts} {
     set keyed {}
@@ -183,25 +185,47 @@ proc by_strip {insts} {
     set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
     return [lmap item $keyed {lindex $item 2}]
 }
+proc first_stage {inst} {
+    return [regexp {(^|\.)meta(\\?\[[0-9]+\\?\])?(\$.*)?$} [$inst getName]]
+}
+
+# A chain that enters another domain enters it at the first stage of one of its synchronizers
+# (behind the lock-up latch). In the functional modes the SI check of that flop is then covered by
+# the bound that the constraints put on every crossing into a first stage, and needs no exception
+# of its own.
 set roots [lsort -command {apply {{a b} {
     expr {[llength [dict get $::members $a]] - [llength [dict get $::members $b]]}
 }}} [dict keys $members]]
 set order {}
 set domain_of [dict create]
 foreach root $roots {
-    foreach inst [by_strip [dict get $members $root]] {
+    set branches [dict create]
+    foreach inst [dict get $members $root] {
+        dict lappend branches [[pin_net $inst CLK] getName] $inst
+    }
+    set group {}
+    foreach branch [lsort [dict keys $branches]] {
+        lappend group {*}[by_strip [dict get $branches $branch]]
+    }
+    if {[llength $order]} {
+        set entry [lsearch -exact $group [lindex [lmap inst $group {
+            expr {[first_stage $inst] && [string match *_synchronizer.* [$inst getName]] ? $inst : [continue]}
+        }] 0]]
+        if {$entry < 0} {
+            error "clock root $root has no synchronizer first stage to enter by"
+        }
+        set group [linsert [lreplace $group $entry $entry] 0 [lindex $group $entry]]
+    }
+    foreach inst $group {
         lappend order $inst
         dict set domain_of $inst $root
     }
-    puts [format "scan: clock root %-28s %6d flops" $root [llength [dict get $members $root]]]
+    puts [format "scan: clock root %-28s %6d flops, %d leaf nets" $root [llength $group] [dict size $branches]]
 }
 set length [expr {([llength $order] + $chain_count - 1) / $chain_count}]
 
 # A chain must not end on the first stage of a synchronizer, whose output would then also reach a
 # port. Such a flop trades places with the one before it.
-proc first_stage {inst} {
-    return [regexp {(^|\.)meta(\\?\[[0-9]+\\?\])?(\$.*)?$} [$inst getName]]
-}
 
 # STITCH
 # The flops' SE pins get their own net behind a buffer, since the root gates' SE pins on the port
@@ -295,9 +319,20 @@ puts "scan: $latches lock-up latches"
 # REPAIR AND LEGALIZATION
 # The scan enable and the chain links are new nets: repair_design buffers the enable tree and the
 # long links. SDFH is a quarter wider than DFFHQN, so legalization moves neighbours a little.
-# The port nets of scan_en and test_mode reach dont_touch pins of the clock gates and muxes, where
-# repair_design stops with an error, so they wait for the clock stage, which places those cells.
-set test_nets [get_nets {scan_en test_mode}]
+# Nets that reach dont_touch pins of the clock gates and muxes (scan_en and test_mode among them)
+# stop repair_design with an error, so they wait for the clock stage, which places those cells and
+# buffers their pins.
+set test_nets {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL"} {
+            lappend test_nets [get_nets [$net getName]]
+        }
+    }
+}
+set test_nets [lsort -unique $test_nets]
 set_dont_touch $test_nets
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

@@ -1,0 +1,49 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is the worst at SS in mode fast unless
+the column says otherwise; hold is the worst over all modes and corners that the run timed.
+Figures of placed runs use estimated wires and ideal clocks; routed runs use extracted
+parasitics and the sign-off command's own timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, area
+   * - P1
+     - 60b25a0
+     - placement and repair
+     - +6.2
+     - 0
+     - +12.4 at SS; -19.9 at FF (ideal clocks)
+     - n/a
+     - n/a
+     - 62,237 cells, 54.2%
+   * - P2
+     - 64fb421
+     - placement and repair
+     - +9.6
+     - 0
+     - +13.0 at SS; -19.5 at FF (ideal clocks)
+     - n/a
+     - n/a
+     - 63,809 cells, 54.2%
+   * - R1
+     - 92ec97e
+     - routed, GDS, whole sign-off run
+     - +15.2
+     - 0
+     - -21.8 (shift, FF, 3 endpoints)
+     - 0
+     - 0
+     - 69,313 cells, 9,290.7 um2, 58.1%
+
+Records: ``p1_first_placement.rst``, ``r1_first_route.rst``.

@@ -117,31 +117,32 @@ A later reading of the plan found six more cases.
        controls, and the channels can start on different samples.
      - An ungated modulo-512 frame counter on clk_cap marks the frame start in the FIFOs. Every
        capture starts at a frame start, and all channels start on one sample.
-     - Handled in the specification; test: ``workload``, ``capture_fault``
+     - Fixed in the design. Tests ``workload`` and ``capture_fault`` pass.
    * - Reset with clk_fast stopped
      - rst_n cannot clear the clk_fast side while clk_fast is stopped. A stale clk_safe loss
        flag from that side masks clk_safe, and the core is left without a clock.
      - The clk_safe loss flag acts only after clk_fast has been seen running since rst_n.
-     - Handled in the specification; test: ``reset_min`` (power-up with clk_fast stopped)
+     - Fixed in the design. Test ``reset_min`` (power-up with clk_fast stopped) passes.
    * - Mask cutting a pulse
      - A loss decision on a clock that is still running can apply the mask in its high phase
        and cut a live clk_fast pulse.
      - The enable is forced low first, the mask follows two monitor cycles later, and the mask
        is released only after the lost clock has toggled with its enable low.
-     - Handled in the specification; test: ``fast_loss``
+     - Fixed in the design. Test ``fast_loss`` passes. The mask timing is not checked by
+       static timing, since the loss force is asynchronous to the lost clock.
    * - Late answer after a time-out
      - The answer to a timed-out APB access arrives later and completes the next access.
      - After a time-out every core access gets PSLVERR until the old answer has returned.
-     - Handled in the specification; test: ``apb_errors``
+     - Fixed in the design. Test ``apb_errors`` passes.
    * - Capture fault never cleared
      - The microprogram branches on the sticky capture fault to repeat a capture, but cannot
        clear it, so it repeats forever.
      - A per-capture fault condition, cleared by CAPTURE, stands beside the sticky FAULT bit.
-     - Handled in the specification; test: ``capture_fault``
+     - Fixed in the design. Test ``capture_fault`` passes.
    * - Case analysis on the mux enables
      - Setting the mode by case analysis on the mux gate enables removes the clock-gating
        checks of those gates.
      - Modes are selected by case analysis on the mask inputs of the joining cell, and the gate
        enables stay free.
-     - Handled in the specification; test: the sign-off timing run's gating checks in fast and
-       mon
+     - Fixed in the constraints. The sign-off timing run times the gating checks at both mux
+       gates in fast and mon (run R1: no gating violation).

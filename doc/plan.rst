@@ -646,4 +646,8 @@ assertion that no two gate enables of the core mux are high together is checked 
      - A step outside its limits: FAIL, alarm, ALARM_CLR, trims.
    * - ``halt_load``
      - Microprogram, twiddle and window loaded while halted and idle, refused outside HALT, RUN
-       from ENTRY.
+       from ENTRY, FAIL held without alarm until the ALARM microword.
+   * - ``datapath``
+     - Analysis fields held across the next step's capture and FFT, reset values of every
+       register, and APB reads of results words while the microprogram stores all 128 words
+       eight times.

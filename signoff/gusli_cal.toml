@@ -4,9 +4,10 @@ patience = 4
 
 [vars]
 stage = "6_final"
+synth = "build/flow/1_synth.v"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$synth"
 odb = "build/flow/$stage.odb"
 gds = "build/flow/6_final.gds"
 

@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 .PHONY: all synth floorplan place reports picture ci-place clean FORCE
 .DELETE_ON_ERROR:
 
-all: reports picture $(BUILD)/6_final.gds views
+all: reports picture $(BUILD)/6_final.gds views runs/routed.png
 
 # CONTENT STAMPS
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a

@@ -1,11 +1,12 @@
-# The back end runs from $(BUILD)/3_place.odb. It uses the root Makefile's BUILD, STAMPS, LOGS,
+# The back end runs from $(BUILD)/3_place.odb, and the ECO database 7_eco.odb is the final layout
+# from which the netlist, GDS and views are written. It uses the root Makefile's BUILD, STAMPS, LOGS,
 # SDC, MODES, OPENROAD, PYTHON_EXE, TOOLS and update_stamp.
 BACKEND_OPENROAD := THREADS=8 $(OPENROAD)
 VIEWS := $(BUILD)/views
 CORNERS := SS TT FF
 CLOCK_REPORTS := $(foreach mode,fast mon,$(foreach corner,ss ff,$(BUILD)/reports/cts_$(mode)_$(corner)_clocks.txt))
 
-.PHONY: scan cts route final gds views
+.PHONY: scan cts route eco final gds views routed-picture
 
 # STAMPS
 $(STAMPS)/scan: $(BUILD)/3_place.odb flow/setup.tcl flow/scan.tcl $(SDC) FORCE
@@ -16,11 +17,13 @@ $(STAMPS)/cts_reports: $(BUILD)/4_cts.odb flow/setup.tcl flow/clock_report.tcl $
 	$(call update_stamp,$(TOOLS))
 $(STAMPS)/route: $(BUILD)/4_cts.odb flow/setup.tcl flow/route.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
-$(STAMPS)/final: $(BUILD)/6_final.odb flow/setup.tcl flow/finish.tcl $(SDC) FORCE
+$(STAMPS)/eco: $(BUILD)/6_final.odb flow/setup.tcl flow/eco.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
-$(STAMPS)/gds: $(BUILD)/6_final.def flow/stream_gds.py FORCE
+$(STAMPS)/final: $(BUILD)/7_eco.odb flow/setup.tcl flow/finish.tcl $(SDC) FORCE
+	$(call update_stamp,$(TOOLS))
+$(STAMPS)/gds: $(BUILD)/7_eco.def flow/stream_gds.py FORCE
 	$(call update_stamp,klayout -v)
-$(STAMPS)/views: $(BUILD)/6_final.odb flow/setup.tcl flow/views.tcl $(SDC) FORCE
+$(STAMPS)/views: $(BUILD)/7_eco.odb flow/setup.tcl flow/views.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
 
 # SCAN SWAP AND STITCH
@@ -48,6 +51,22 @@ $(BUILD)/5_route.odb $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
 $(BUILD)/6_final.odb: $(STAMPS)/route
 	$(BACKEND_OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; false; }
 
+# TIMING ECO ON THE ROUTED BLOCK
+# Each mode in turn, shift, mon and then fast, is timed on extracted parasitics and repaired where
+# it misses, with incremental routing. A mode that meets timing passes the database on unchanged.
+define eco_round
+	FLOW_STEP=extract FLOW_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(BACKEND_OPENROAD) flow/eco.tcl \
+	    > $(LOGS)/$(3)_extract.log 2>&1 || { tail -20 $(LOGS)/$(3)_extract.log; false; }
+	FLOW_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(BACKEND_OPENROAD) flow/eco.tcl \
+	    > $(LOGS)/$(3).log 2>&1 || { tail -20 $(LOGS)/$(3).log; false; }
+endef
+eco: $(BUILD)/7_eco.odb
+$(BUILD)/7_eco.def: $(BUILD)/7_eco.odb ;
+$(BUILD)/7_eco.odb: $(STAMPS)/eco
+	$(call eco_round,shift,6_final,7_1_eco)
+	$(call eco_round,mon,7_1_eco,7_2_eco)
+	$(call eco_round,fast,7_2_eco,7_eco)
+
 # NETLIST, ABSTRACT AND MODE CONSTRAINTS
 final: $(BUILD)/6_final.v
 $(BUILD)/6_final.v: $(STAMPS)/final
@@ -58,9 +77,17 @@ $(BUILD)/6_final.v: $(STAMPS)/final
 # GDS
 gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(STAMPS)/gds
-	$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/6_final.def $@ gusli_cal > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; false; }
+	$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/7_eco.def $@ gusli_cal > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; false; }
 
 # TIMING VIEWS AND PARASITICS
 views: $(BUILD)/6_final.v $(foreach corner,$(CORNERS),$(VIEWS)/gusli_cal_$(corner).lib)
 $(foreach corner,$(CORNERS),$(VIEWS)/gusli_cal_$(corner).lib): $(VIEWS)/gusli_cal_%.lib: $(STAMPS)/views
 	FLOW_CORNERS=$* $(BACKEND_OPENROAD) flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 || { tail -20 $(LOGS)/6_views_$*.log; false; }
+
+# ROUTED LAYOUT PICTURE
+routed-picture: runs/routed.png
+$(STAMPS)/routed_picture: $(BUILD)/7_eco.odb flow/setup.tcl flow/layout_image.tcl FORCE
+	$(call update_stamp,$(TOOLS))
+runs/routed.png: $(STAMPS)/routed_picture
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(BUILD)/7_eco.odb IMAGE_FILE=$@ $(BACKEND_OPENROAD) flow/layout_image.tcl \
+	    > $(LOGS)/layout_image_routed.log 2>&1

@@ -1,4 +1,6 @@
-set corners {SS}
+if {![info exists ::env(FLOW_CORNERS)]} {
+    set ::env(FLOW_CORNERS) SS
+}
 source flow/setup.tcl
 read_db $build_dir/3_1_global.odb
 set failures {}

@@ -285,13 +285,16 @@ foreach inst [concat $core_join $source_gates $scan_muxes $inverters $root_gates
 }
 puts "cts: $isolated enable and select buffers"
 
-# SCAN CLOCK TRUNK
-# scan_clk reaches the scan gate at the centre and all four scan muxes, so an SLVT buffer at the
-# port drives it.
-set scan_port [$block findBTerm scan_clk]
-set port_box [$scan_port getBBox]
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net scan_clk -buffer_name scan_clk_buffer \
-    -location [list [expr {[$port_box xMin] / $dbu}] [expr {[[$block getCoreArea] yMin] / $dbu + 0.5}]]
+# CLOCK PORT BUFFERS
+# scan_clk reaches the scan gate at the centre and all four scan muxes, and clk_fast and clk_safe
+# their gates and clock monitors, so an SLVT buffer at each port drives it and no clock pin meets
+# logic straight from the pad.
+foreach clock_port {scan_clk clk_fast clk_safe} {
+    set port_box [[$block findBTerm $clock_port] getBBox]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $clock_port -buffer_name ${clock_port}_buffer \
+        -net_name ${clock_port}_buffered \
+        -location [list [expr {[$port_box xMin] / $dbu}] [expr {[[$block getCoreArea] yMin] / $dbu + 0.5}]]
+}
 
 # CORE TRUNK
 # An SLVT buffer beside the joining cell drives the root gates, which would load the AO221 with

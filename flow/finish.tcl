@@ -2,7 +2,7 @@ if {![info exists ::env(FLOW_CORNERS)]} {
     set ::env(FLOW_CORNERS) SS
 }
 source flow/setup.tcl
-read_db $build_dir/6_final.odb
+read_db $build_dir/7_eco.odb
 set view_dir $build_dir/views
 file mkdir $view_dir
 
@@ -22,6 +22,28 @@ if {$mode eq "fast"} {
         lappend physical_only FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
     }
     write_verilog -remove_cells $physical_only $build_dir/6_final.v
+
+    # NAME CLASHES
+    # A netlist reader refuses an instance that shares its name with a net or port, so no name of
+    # the written netlist may be both.
+    set file [open $build_dir/6_final.v]
+    set nets [dict create]
+    set clashes {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*(?:wire|input|output|inout)\s+(?:\[[^]]*\]\s*)?\\?(\S+?)\s*;} $line -> name]} {
+            dict set nets $name 1
+        } elseif {[regexp {^\s*[A-Za-z_]\w*\s+\\?(\S+)\s*\(} $line -> name] && [dict exists $nets $name]} {
+            lappend clashes $name
+        }
+    }
+    close $file
+    if {[llength $clashes]} {
+        file delete $build_dir/6_final.v
+        error "[llength $clashes] instances share a net's name in 6_final.v: [join [lrange $clashes 0 9] {, }]"
+    }
+    if {![dict size $nets]} {
+        error "no net found in 6_final.v"
+    }
 
     # ABSTRACT
     write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef

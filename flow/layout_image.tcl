@@ -1,4 +1,6 @@
-set corners {SS}
+if {![info exists ::env(FLOW_CORNERS)]} {
+    set ::env(FLOW_CORNERS) SS
+}
 source flow/setup.tcl
 set image_db [expr {[info exists ::env(IMAGE_DB)] ? $::env(IMAGE_DB) : "$build_dir/3_place.odb"}]
 set image_file [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "runs/placed.png"}]

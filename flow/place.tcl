@@ -1,4 +1,6 @@
-set corners {SS FF}
+if {![info exists ::env(FLOW_CORNERS)]} {
+    set ::env(FLOW_CORNERS) {SS FF}
+}
 source flow/setup.tcl
 read_db $build_dir/2_pdn.odb
 read_sdc constraints/$mode.sdc

@@ -1,4 +1,6 @@
-set corners {SS}
+if {![info exists ::env(FLOW_CORNERS)]} {
+    set ::env(FLOW_CORNERS) SS
+}
 source flow/setup.tcl
 set stage place
 if {[info exists ::env(FLOW_STAGE)]} {

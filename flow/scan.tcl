@@ -1,4 +1,6 @@
-set corners {SS}
+if {![info exists ::env(FLOW_CORNERS)]} {
+    set ::env(FLOW_CORNERS) SS
+}
 source flow/setup.tcl
 read_db $build_dir/3_place.odb
 
@@ -63,6 +65,40 @@ proc port_net {name} {
         }
     }
     return $net
+}
+
+# A scan input's net behind a buffer beside its port. The port's loads, if any, move behind the
+# buffer, so that no chain input meets logic straight from the pin.
+proc scan_input {chain} {
+    set bterm [port "scan_in\[$chain\]"]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        error "scan_in\[$chain\] has no net"
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            return [pin_net $inst Y]
+        }
+    }
+    set core [$::block getCoreArea]
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [::um 2])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [::um 1])}]
+    set buffer [new_inst BUFx4_ASAP7_75t_L scan_in_buffer_$chain $x $y]
+    set buffered [new_net scan_in_buffered_$chain]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    return $buffered
+}
+
+proc um {value} {
+    return [expr {round($value * $::dbu)}]
 }
 
 proc new_net {name} {
@@ -250,7 +286,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         error "chain $chain ends on a synchronizer first stage"
     }
 
-    set net [port_net "scan_in\[$chain\]"]
+    set net [scan_input $chain]
     set position 0
     set previous ""
     foreach inst $members_of_chain {

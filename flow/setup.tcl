@@ -17,13 +17,40 @@ set_thread_count [expr {min($threads, 8)}]
 
 set macro_masters {fakeram7_256x32 fakeram_256x64 fakeram7_128x64}
 
+# SEQUENTIAL CELLS WITH OPEN CLOCK GATES
+# The ICG's falling GCLK arc carries the condition "(ENA) + (!ENA * SE)", and OpenSTA then lets no
+# rising edge through a gate whose ENA or SE is held at 1. Shift holds both, which would leave every
+# register behind a gate untimed. A run-time copy of each sequential library without that condition
+# times them, as sign-off does. Where ENA is free the condition never held, so the other modes
+# time the same with either copy.
+set liberty_dir $build_dir/liberty
+proc sequential_liberty {path} {
+    set copy $::liberty_dir/[file tail $path]
+    if {[file exists $copy] && [file mtime $copy] >= [file mtime $path]} {
+        return $copy
+    }
+    file mkdir $::liberty_dir
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {!$count} {
+        error "no clock gate arc to open in $path"
+    }
+    set temporary $copy.[pid]
+    set file [open $temporary w]
+    puts -nonewline $file $text
+    close $file
+    file rename -force $temporary $copy
+    return $copy
+}
+
 # LIBERTY BY CORNER
-# The fakeram views are typical only, so one file stands in at every corner. The constraints
-# derate those cells by 10%.
+# The caller picks the corners by FLOW_CORNERS. The fakeram views are typical only, so one file
+# stands in at every corner. The constraints derate those cells by 10%.
+set corners {SS TT FF}
 if {[info exists ::env(FLOW_CORNERS)]} {
     set corners $::env(FLOW_CORNERS)
-} elseif {![info exists corners]} {
-    set corners {SS TT FF}
 }
 define_corners {*}$corners
 foreach corner $corners {
@@ -32,7 +59,7 @@ foreach corner $corners {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty -corner $corner [sequential_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
     }
     foreach macro $macro_masters {
         read_liberty -corner $corner $lib_dir/$macro.lib
@@ -62,3 +89,46 @@ if {[info exists ::env(FLOW_MODE)]} {
     set mode $::env(FLOW_MODE)
 }
 set flow_free_test_pins [expr {$mode eq "shift"}]
+
+# PARASITIC COVERAGE
+# Every net with a load must have parasitics after read_spef. A SPEF reader drops the nodes of a
+# net whose name is also an instance's, and leaves it partly annotated without an error.
+proc check_parasitics {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set listing [sta::redirect_string_end]
+    set block [ord::get_db_block]
+    set missing {}
+    foreach line [split $listing "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} continue
+        set loads 0
+        if {[regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        } else {
+            set bterm [$block findBTerm [string map {\\ {}} $name]]
+            set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+        }
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                incr loads
+            }
+        }
+        if {$loads} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing]} {
+        error "[llength $missing] loaded nets lack parasitics: [join [lrange $missing 0 9] {, }]"
+    }
+    puts "parasitics: every loaded net is annotated"
+}
+

@@ -6,7 +6,7 @@ if {[llength $corners] != 1} {
     error "views are written one corner a session, not for $corners"
 }
 set corner [lindex $corners 0]
-read_db $build_dir/6_final.odb
+read_db $build_dir/7_eco.odb
 set view_dir $build_dir/views
 file mkdir $view_dir
 
@@ -26,6 +26,7 @@ set ::clock_tree_built 1
 read_sdc constraints/fast.sdc
 rename set_driving_cell {}
 rename flow_set_driving_cell set_driving_cell
+check_parasitics
 
 # TIMING MODEL
 # The model carries the block's own insertion delay, and no source latency.

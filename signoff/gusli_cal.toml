@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-stage = "6_final"
+stage = "7_eco"
 synth = "build/flow/1_synth.v"
 
 [files]
@@ -49,6 +49,10 @@ reason = "scan flops, chains and the scan output gates are inserted by the flow 
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+# Feed points at the middle of each M9 supply pin, as printed by scripts/power_sources.tcl from
+# the power grid database.
+sources.VDD = [["M9", 114.280, 76.545], ["M9", 135.880, 76.545], ["M9", 157.480, 76.545], ["M9", 179.080, 76.545], ["M9", 27.880, 76.545], ["M9", 49.480, 76.545], ["M9", 6.280, 76.545], ["M9", 71.080, 76.545], ["M9", 92.680, 76.545]]
+sources.VSS = [["M9", 111.080, 76.545], ["M9", 132.680, 76.545], ["M9", 154.280, 76.545], ["M9", 175.880, 76.545], ["M9", 24.680, 76.545], ["M9", 3.080, 76.545], ["M9", 46.280, 76.545], ["M9", 67.880, 76.545], ["M9", 89.480, 76.545]]
 
 # CROSSINGS
 [[crossing]]

@@ -99,8 +99,9 @@ SIGNOFF_CONFIG := signoff/gusli_cal.toml
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; \
-	run() { name=$$1; shift; echo "=== $$name"; if "$$@"; then passed=$$((passed + 1)); echo "ci: $$name passed"; \
-	        else failed=$$((failed + 1)); echo "ci: $$name FAILED"; fi; }; \
+	run() { name=$$1; shift; echo "=== $$name"; start=$$(date +%s); \
+	        if "$$@"; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
+	        echo "ci: $$name $$result in $$(($$(date +%s) - start)) s"; }; \
 	run model python3 model/test_model.py; \
 	run signoff-function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/ci/function; \
 	run flow-global $(MAKE) --no-print-directory ci-place; \

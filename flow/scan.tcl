@@ -252,6 +252,22 @@ foreach root $roots {
         }
         set group [linsert [lreplace $group $entry $entry] 0 [lindex $group $entry]]
     }
+
+    # The lock-up latch behind a domain's last flop would be a second load on a first stage, so a
+    # domain never ends on one.
+    set last [expr {[llength $group] - 1}]
+    if {[first_stage [lindex $group $last]]} {
+        set swap $last
+        while {$swap > 1 && [first_stage [lindex $group $swap]]} {
+            incr swap -1
+        }
+        if {[first_stage [lindex $group $swap]]} {
+            error "clock root $root has no flop to end on other than a synchronizer first stage"
+        }
+        set moved [lindex $group $swap]
+        lset group $swap [lindex $group $last]
+        lset group $last $moved
+    }
     foreach inst $group {
         lappend order $inst
         dict set domain_of $inst $root
@@ -294,6 +310,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         # Lock-up latch: transparent while the launching clock is low, so the next domain takes
         # the bit half a shift cycle late, whatever the skew between the two trees.
         if {$previous ne "" && [dict get $domain_of $previous] ne $root} {
+            if {[first_stage $previous]} {
+                error "chain $chain puts a lock-up latch behind the first stage [$previous getName]"
+            }
             lassign [$previous getLocation] x y
             set latch [new_inst DLLx1_ASAP7_75t_L "scan_lockup_${chain}_$latches" $x $y]
             [$latch findITerm D] connect $net

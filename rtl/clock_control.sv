@@ -12,7 +12,9 @@ module clock_control (
   output logic clk_core,
   output logic cap_clock,
   output logic apb_clock,
-  output logic mon_ack,           // clk_safe domain
+  output logic mon_ack,           // clk_safe and clk_fast levels combined
+  output logic safe_enabled,      // clk_safe domain
+  output logic safe_mask_open,    // clk_fast domain
   output logic fast_lost,         // clk_safe domain
   output logic safe_lost          // clk_fast domain
 );
@@ -164,6 +166,7 @@ module clock_control (
   end
 
   assign mon_ack = safe_gate_enable && safe_unmasked_qualified;
+  assign safe_enabled = safe_gate_enable;
   assign fast_lost = !fast_seen;
 
   // CLK_FAST DOMAIN
@@ -227,6 +230,7 @@ module clock_control (
   end
 
   assign safe_lost = !safe_seen;
+  assign safe_mask_open = safe_unmasked;
 
   // CORE CLOCK MUX
 

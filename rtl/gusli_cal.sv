@@ -49,6 +49,8 @@ module gusli_cal
   logic apb_clock;
   logic fast_lost;
   logic safe_lost;
+  logic safe_enabled;
+  logic safe_mask_open;
   logic core_reset;
   logic cap_reset;
   logic core_reset_cap;
@@ -194,6 +196,8 @@ module gusli_cal
     .cap_clock    (cap_clock),
     .apb_clock    (apb_clock),
     .mon_ack      (mon_ack),
+    .safe_enabled (safe_enabled),
+    .safe_mask_open (safe_mask_open),
     .fast_lost    (fast_lost),
     .safe_lost    (safe_lost)
   );
@@ -572,7 +576,8 @@ module gusli_cal
     .alarm              (alarm),
     .fail               (fail),
     .micro_pc           (micro_pc),
-    .on_safe            (mon_ack),
+    .safe_enabled       (safe_enabled),
+    .safe_mask_open     (safe_mask_open),
     .fast_lost          (fast_lost),
     .safe_lost          (safe_lost),
     .capture_busy       (capture_busy),

@@ -22,7 +22,8 @@ module register_file (
   input  logic              alarm,
   input  logic              fail,
   input  logic [7:0]        micro_pc,
-  input  logic              on_safe,              // clk_safe domain
+  input  logic              safe_enabled,         // clk_safe domain
+  input  logic              safe_mask_open,       // clk_fast domain
   input  logic              fast_lost,            // clk_safe domain
   input  logic              safe_lost,            // clk_fast domain
   input  logic              capture_busy,
@@ -93,6 +94,8 @@ module register_file (
   logic [7:0]  error_count;
   logic [15:0] step_count;
   logic        on_safe_sync;
+  logic        safe_enabled_sync;
+  logic        safe_open_sync;
   logic        fast_lost_sync;
   logic        safe_lost_sync;
   logic [31:0] status_word;
@@ -107,14 +110,18 @@ module register_file (
 
   // STATUS INPUTS
 
+  // ON_SAFE is formed after the synchronizers, as mon_ack is formed from
+  // the safe gate enable and the clk_safe mask, which come from two domains.
   sync_2ff #(
-    .WIDTH (3)
+    .WIDTH (4)
   ) clock_status_synchronizer (
     .clk      (clk),
     .reset    (reset),
-    .data_in  ({on_safe, fast_lost, safe_lost}),
-    .data_out ({on_safe_sync, fast_lost_sync, safe_lost_sync})
+    .data_in  ({safe_enabled, safe_mask_open, fast_lost, safe_lost}),
+    .data_out ({safe_enabled_sync, safe_open_sync, fast_lost_sync, safe_lost_sync})
   );
+
+  assign on_safe_sync = safe_enabled_sync && (safe_open_sync || fast_lost_sync);
 
   assign drop_sum = {2'd0, drop_count[0]} + {2'd0, drop_count[1]} + {2'd0, drop_count[2]} + {2'd0, drop_count[3]};
 

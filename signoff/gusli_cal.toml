@@ -3,13 +3,13 @@ design = "design.json"
 patience = 4
 
 [vars]
+flow = "build/flow"
 stage = "7_eco"
-synth = "build/flow/1_synth.v"
 
 [files]
-synth = "$synth"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/6_final.gds"
 
 # MODES
 [[mode]]
@@ -93,7 +93,7 @@ reason = "a loss force closes the gate of a source that the other clock has seen
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["clocks.select_fast", "clocks.fast_gate_enable", "clocks.safe_gate_enable", "clocks.fast_divider*", "clocks.safe_divider*", "clocks.fast_monitor.seen", "clocks.safe_monitor.seen", "clocks.fast_monitor.force_off", "clocks.safe_monitor.force_off"]
+from = ["clocks.select_fast", "clocks.fast_gate_enable", "clocks.safe_gate_enable", "clocks.fast_divider*", "clocks.safe_divider*", "clocks.fast_monitor.seen", "clocks.safe_monitor.seen", "clocks.safe_monitor.unmasked", "clocks.fast_monitor.force_off", "clocks.safe_monitor.force_off"]
 reason = "single-bit levels of the core clock mux handshake and the presence monitors"
 
 [[crossing]]
@@ -112,6 +112,11 @@ from = ["apb.core_read_data", "apb.core_error"]
 reason = "core response fields, held from the acknowledge toggle until the next request"
 
 # STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock tree to another, transparent while the launching clock is low"
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]

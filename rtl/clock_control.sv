@@ -137,7 +137,8 @@ module clock_control (
   end
 
   clock_monitor #(
-    .SEEN_EDGES (16)
+    .SEEN_EDGES    (16),
+    .LOST_IN_RESET (1'b1)
   ) fast_monitor (
     .clk            (safe_clock),
     .reset          (safe_reset),

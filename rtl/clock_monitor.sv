@@ -2,7 +2,8 @@
 module clock_monitor #(
   parameter int SEEN_EDGES = 16,
   parameter int LOSS_CYCLES = 8,
-  parameter int MASK_WAIT = 3
+  parameter int MASK_WAIT = 3,
+  parameter bit LOST_IN_RESET = 1'b0  // reset forces and then masks the source
 ) (
   input  logic clk,               // the other source
   input  logic reset,
@@ -24,6 +25,7 @@ module clock_monitor #(
   logic       running;
   logic       lost;
   logic       releasing;          // force held after the mask was lifted
+  logic [MASK_WAIT-1:0] reset_age;
 
   // EDGE DETECTION
 
@@ -83,10 +85,18 @@ module clock_monitor #(
   // forced low, and the force only once the source's own enable flop is low.
   // Both outputs are flops and no step changes both, because the gate and
   // the joining cell take them without a clock of their own.
+  // A monitor that takes its source as lost in reset forces the gate at once
+  // and masks it once the reset has lasted MASK_WAIT cycles, so that the other
+  // source can clock the core through the reset even if this one has stopped
+  // with its gate enable high.
+  always_ff @(posedge clk) begin
+    reset_age <= {reset_age[MASK_WAIT-2:0], reset};
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      force_off <= 1'b0;
-      unmasked <= 1'b1;
+      force_off <= LOST_IN_RESET;
+      unmasked <= !LOST_IN_RESET || (unmasked && !(&reset_age));
       releasing <= 1'b0;
       wait_count <= 2'd0;
     end else begin

@@ -146,3 +146,16 @@ A later reading of the plan found six more cases.
        enables stay free.
      - Fixed in the constraints. The sign-off timing run times the gating checks at both mux
        gates in fast and mon (run R1: no gating violation).
+   * - Core not clocked through rst_n
+     - With clk_fast stopped at power-up and its gate enable high, the clk_safe gate opened only
+       after the clk_fast monitor, held in reset, had seen the loss after rst_n. The core reset
+       synchronizer never clocked during rst_n, and samples offered meanwhile were counted as
+       drops (gate-level runs from an all-ones start).
+     - In reset the clk_fast monitor forces the clk_fast gate at once and masks it three cycles
+       later, so the core runs on clk_safe through every rst_n.
+     - Fixed in the design. Test ``reset_min`` passes from random, all-zero and all-one starts.
+   * - ON_SAFE from two domains
+     - The ON_SAFE status bit was synchronized from mon_ack, which combines the clk_safe gate
+       enable with the clk_fast-domain mask of clk_safe and can glitch into the synchronizer.
+     - The enable and the mask are synchronized separately and ON_SAFE is formed behind them.
+     - Fixed in the design. The sign-off crossing check lists the mask as a synchronized level.

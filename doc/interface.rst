@@ -357,6 +357,10 @@ A reset of one domain alone leaves the other domains running:
 - ``apb_presetn`` alone: the APB slave is idle and takes no access until its synchronized reset
   ends, as described under the APB interface. The core is not affected.
 
+In reset the clk_fast monitor takes clk_fast as lost. It forces the clk_fast gate closed at once
+and masks clk_fast three clk_safe cycles later, so the core runs on ``clk_safe`` through every
+``rst_n``, even with ``clk_fast`` stopped and its gate enable high from power-up.
+
 The minimum lengths cover the two synchronizer stages of every domain that a reset clears, the
 partner domain's synchronized reset for the FIFOs and the handshake, and the clock-gate
 latency, each counted in cycles of that domain's slowest clock with a margin of two.

@@ -149,10 +149,13 @@ if {$sdc_mode eq "shift"} {
     # the shift budget on scan_clk, which is asynchronous to the functional clocks, and their paths
     # into functional flops are bounded like the other asynchronous inputs, counted from the port's
     # delay.
+    # Before the scan stage the inputs drive nothing, and the bound is left out.
     set_input_delay -clock scan_clk -max 4000 [get_ports scan_in*]
     set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
-    set_max_delay -ignore_clock_latency [expr {4000 + $crossing_bound}] -from [get_ports scan_in*]
-    set_false_path -hold -from [get_ports scan_in*]
+    if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]} {
+        set_max_delay -ignore_clock_latency [expr {4000 + $crossing_bound}] -from [get_ports scan_in*]
+        set_false_path -hold -from [get_ports scan_in*]
+    }
 
     # CROSSINGS
     # Every level that crosses between clocks enters the first stage of a two-flop synchronizer

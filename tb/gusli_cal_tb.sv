@@ -871,6 +871,42 @@ module gusli_cal_tb;
   always @(posedge mon_ack) if (outputs_armed && !outputs_in_reset) mon_ack_rises++;
   always @(negedge mon_ack) if (outputs_armed && !outputs_in_reset) mon_ack_falls++;
 
+  // CORE CLOCK SEEN AT THE RF OUTPUTS
+  // mon_ack is high exactly while the core runs on clk_safe, so an RF output or alarm that moves
+  // while mon_ack has stood high moves at a rising edge of clk_safe, and one that moves while it
+  // has stood low moves at a rising edge of clk_fast. A change of mon_ack in the same step as
+  // the output leaves that output unjudged.
+  realtime safe_rise_time = -1.0;
+  realtime fast_rise_time = -1.0;
+  realtime mon_ack_time = 0.0;
+  int      moves_on_safe = 0;
+  int      moves_on_fast = 0;
+
+  always @(posedge clk_safe) safe_rise_time = $realtime;
+  always @(posedge clk_fast) fast_rise_time = $realtime;
+  always @(posedge mon_ack or negedge mon_ack) mon_ack_time = $realtime;
+
+  always @(rf_update or rf_nco_freq or rf_phase_code or rf_trim_we or rf_trim_addr or
+           rf_trim_data or alarm) begin
+    realtime moved;
+    moved = $realtime;
+    #0.001;
+    if (outputs_armed && !outputs_in_reset && mon_ack_time < moved) begin
+      if (mon_ack === 1'b1) begin
+        moves_on_safe++;
+        if (safe_rise_time != moved)
+          fail($sformatf("RF output moved at %0.3f ns with mon_ack high since %0.3f ns, off a clk_safe edge",
+                         moved, mon_ack_time));
+      end
+      else if (mon_ack === 1'b0) begin
+        moves_on_fast++;
+        if (fast_rise_time != moved)
+          fail($sformatf("RF output moved at %0.3f ns with mon_ack low since %0.3f ns, off a clk_fast edge",
+                         moved, mon_ack_time));
+      end
+    end
+  end
+
   task automatic test_clock_switch();
     power_up();
     load_case(case_name("workload"));
@@ -913,6 +949,40 @@ module gusli_cal_tb;
     check_case_end();
     check_equal("mon_ack rises", mon_ack_rises, 3);
     check_equal("mon_ack falls", mon_ack_falls, 3);
+
+    // RF strobes across many switches
+    // Two STEP words that branch to each other move rf_update at every other core edge, so the
+    // output edge check judges the core clock in the cycles around each change of mon_ack. The
+    // pauses are random, so the two clocks meet at a new phase in every switch.
+    write_microword(200, microword(OpStep, CondNone, 201, 0, 0, 0));
+    write_microword(201, microword(OpStep, CondNone, 200, 0, 0, 0));
+    u_monitor.set_expected(1, 0);
+    u_monitor.expected_update[0] = limits_shadow[0];
+    moves_on_safe = 0;
+    moves_on_fast = 0;
+    start_program(32'h0000_C800);
+    for (int index = 0; index < 24; index++) begin
+      #($urandom_range(20000, 60000) / 1000.0);
+      if (index % 2 == 0)
+        mon_req = 1'b1;
+      else
+        set_mon(1'b1);
+      wait_core_clock(1'b1, 2000);
+      #($urandom_range(20000, 60000) / 1000.0);
+      if (index % 2 == 0)
+        mon_req = 1'b0;
+      else
+        set_mon(1'b0);
+      wait_core_clock(1'b0, 3000);
+    end
+    #100;
+    pulse_ctrl(CtrlHalt);
+    wait_halted(2000);
+    $display("RF output moves judged across 24 switch pairs: %0d on clk_safe, %0d on clk_fast",
+             moves_on_safe, moves_on_fast);
+    if (moves_on_safe < 24 || moves_on_fast < 24)
+      fail("too few RF output moves judged across the switches");
+    check_equal("rf_update steps of the STEP loop", rf_update_count, 1);
   endtask
 
   // LOSS OF CLK_FAST
@@ -1593,6 +1663,30 @@ module gusli_cal_tb;
     read_status(status);
     check_equal("STATUS.FAULT after a capture armed with valid low", status[StatusFault], 1'b0);
     expect_register(AddrDropCount, 32'hFFFF, 32'h0, "DROP_COUNT after a capture armed with valid low");
+
+    // No reset follows the capture above, so the FIFOs still hold its last words, among them the
+    // frame start that came in before its window closed. Valid returns with the sample of frame
+    // count 0, the first frame start to enter the FIFOs after this arm. Every channel starts on
+    // it, with no fault and no repeat, and the capture is done early in the next frame.
+    u_monitor.restart();
+    wait_frame(3);
+    valid_hold = 4'b1111;
+    start_program(params[1]);
+    wait_status_bit(StatusCapture, 1'b1, 60000);
+    if (frame_count > 380)
+      fail($sformatf("capture armed late in the frame (frame count %0d)", frame_count));
+    wait_frame(511);
+    valid_hold = 4'b0000;
+    wait_frame(511);
+    wait_frame(100);
+    read_status(status);
+    check_equal("STATUS.CAPTURE_BUSY 100 samples after a frame begun as valid returned",
+                status[StatusCapture], 1'b0);
+    finish_program(300000);
+    check_case_end(1'b0);
+    expect_register(AddrStepCount, 32'hFFFF, 32'h2, "STEP_COUNT after a capture begun as valid returned");
+    read_status(status);
+    check_equal("STATUS.FAULT after a capture begun as valid returned", status[StatusFault], 1'b0);
 
     // the last sample missing on two channels, then valid low while the FFT runs
     core_reset(CoreResetPs);

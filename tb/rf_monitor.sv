@@ -28,6 +28,7 @@ module rf_monitor (
   logic [31:0] expected_trim [0:MaxTrims-1];
   int          update_total;
   int          trim_total;
+  int          repeat_count;            // rf_update repeats of the step in force
   realtime     update_time [0:MaxUpdates-1];
   logic        update_seen = 1'b0;
   logic        trim_seen = 1'b0;
@@ -61,6 +62,7 @@ module rf_monitor (
 
   task automatic restart();
     update_count = 0;
+    repeat_count = 0;
     trim_count = 0;
     step = 0;
   endtask
@@ -72,7 +74,9 @@ module rf_monitor (
     if (armed) begin
       if (rf_update === 1'b1 && (!update_seen || {rf_phase_code, rf_nco_freq} != update_value)) begin
         if (update_count > 0 && {rf_phase_code, rf_nco_freq} == expected_update[update_count - 1]) begin
-          $display("note: rf_update repeats step %0d at %0d ns", update_count - 1, $time);
+          if (repeat_count == 0)
+            $display("note: rf_update repeats step %0d at %0d ns", update_count - 1, $time);
+          repeat_count++;
         end
         else if (update_count >= update_total) begin
           fail($sformatf("rf_update %0d beyond the %0d expected, word 0x%08h", update_count,
@@ -84,6 +88,7 @@ module rf_monitor (
                            rf_phase_code, rf_nco_freq, expected_update[update_count]));
           update_time[update_count] = $realtime;
           update_count++;
+          repeat_count = 0;
           step = update_count - 1;
         end
       end
@@ -136,7 +141,8 @@ module rf_monitor (
   int      update_widths_checked = 0;
   int      trim_widths_checked = 0;
 
-  always @(on_safe or clocks_steady)
+  // Edges, not levels, so that the block is not taken for combinational logic.
+  always @(posedge on_safe or negedge on_safe or posedge clocks_steady or negedge clocks_steady)
     switch_time = $realtime;
 
   task automatic check_width(input string name, input realtime rise, input bit reset_seen);

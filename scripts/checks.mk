@@ -5,16 +5,20 @@ CHECK_THREADS := $(shell t=$${THREADS:-4}; [ $$t -gt 4 ] && t=4; echo $$t)
 
 FLOORPLAN_DB ?= $(BUILD)/3_1_global.odb
 SCAN_DB ?= $(BUILD)/3_scan.odb
-CLOCK_DB ?= $(BUILD)/4_cts.odb
-VT_DB ?= $(BUILD)/3_place.odb
-POWER_DB ?= $(BUILD)/6_final.odb
+CLOCK_DB ?= $(BUILD)/7_eco.odb
+VT_DB ?= $(BUILD)/7_eco.odb
+POWER_DB ?= $(BUILD)/7_eco.odb
+SCAN_NETLIST ?= $(BUILD)/6_final.v
 CLOCK_MODES := fast mon
 CLOCK_CORNERS := SS FF
 
 RESET_INPUTS := scripts/reset_sim scripts/reset_sim.sv scripts/cell_models.py scripts/netlist_ports.py \
 	doc/interface.rst $(wildcard sim/*.v) $(RTL)
 
-.PHONY: check-reset check-floorplan check-floorplan-scan check-clocks check-vt check-power check-selftest
+SCAN_INPUTS := scripts/scan_sim scripts/scan_shift_tb.sv scripts/cell_models.py scripts/netlist_ports.py \
+	$(wildcard sim/*.v)
+
+.PHONY: check-reset check-floorplan check-floorplan-scan check-scan check-clocks check-vt check-power check-selftest
 
 # FOUR-STATE RESET SIMULATION
 check-reset: $(RESET_INPUTS) $(BUILD)/1_synth.v
@@ -28,9 +32,15 @@ check-floorplan-scan: scripts/check_floorplan.tcl $(SCAN_DB) $(dir $(SCAN_DB))sc
 	CHECK_DB=$(SCAN_DB) CHECK_SCAN=1 SCAN_CHAINS=$(dir $(SCAN_DB))scan_chains.txt \
 	    $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
+# SCAN SHIFT SIMULATION
+# The chain list is the one that the scan stage wrote beside the netlist.
+check-scan: $(SCAN_INPUTS) $(SCAN_NETLIST) $(dir $(SCAN_NETLIST))scan_chains.txt
+	scripts/scan_sim --netlist $(SCAN_NETLIST) --chains $(dir $(SCAN_NETLIST))scan_chains.txt \
+	    --build build/checks/scan_sim
+
 # CLOCK TREE
 # Every mode and corner runs, and the target fails if any of them missed.
-check-clocks: scripts/clock_report.tcl $(CLOCK_DB) $(SDC) flow/setup.tcl
+check-clocks: scripts/clock_report.tcl scripts/parasitics.tcl $(CLOCK_DB) $(SDC) flow/setup.tcl
 	@mkdir -p build/checks
 	@status=0; \
 	for mode in $(CLOCK_MODES); do \
@@ -48,8 +58,8 @@ check-vt: scripts/vt_share.tcl $(VT_DB)
 	CHECK_DB=$(VT_DB) $(CHECK_OPENROAD) scripts/vt_share.tcl
 
 # IDLE POWER
-check-power: scripts/idle_power scripts/power_harness.sv scripts/power_report.tcl scripts/cell_models.py \
-	    scripts/netlist_ports.py $(POWER_DB) $(wildcard tb/*.sv) $(SDC)
+check-power: scripts/idle_power scripts/power_harness.sv scripts/power_report.tcl scripts/parasitics.tcl \
+	    scripts/cell_models.py scripts/netlist_ports.py $(POWER_DB) $(wildcard tb/*.sv) $(SDC)
 	THREADS=$(CHECK_THREADS) scripts/idle_power --db $(POWER_DB)
 
 # SELF-TEST ON DAMAGED COPIES

@@ -37,24 +37,8 @@ read_sdc $sdc_file
 unset_timing_derate
 
 # PARASITICS
-set stage [file rootname $database]
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-foreach candidate [list ${stage}_$corner.spef $stage.spef] {
-    if {$spef eq "" && [file isfile $candidate]} {
-        set spef $candidate
-    }
-}
-if {$spef ne ""} {
-    if {![file isfile $spef]} {
-        stop "parasitics $spef not found"
-    }
-    read_spef $spef
-    set parasitics "extracted ($spef)"
-} else {
-    set_parasitic_estimates
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-}
+source scripts/parasitics.tcl
+set parasitics [load_parasitics $database $corner]
 
 # SLEW LIMIT
 # The timer's max-slew check applies the constraints' set_max_transition (with -clock_path) where

@@ -18,21 +18,31 @@ def netlist_ports(path, module="gusli_cal"):
         raise NetlistError(f"{path} does not begin with module {module}")
     buses = {}
     order = []
-    for direction, name in re.findall(r"^\s*(input|output)\s+(?:\[\d+:\d+\]\s*)?(\\\S+|\w+)\s*;", text, re.M):
+    for direction, msb, lsb, name in re.findall(
+            r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|\w+)\s*;", text, re.M):
         bit = re.fullmatch(r"\\(\w+)\[(\d+)\]", name)
+        if msb:
+            # A vector port, as written by OpenROAD and Yosys.
+            if name in buses:
+                raise NetlistError(f"port {name} of {path} is declared twice")
+            buses[name] = [direction, abs(int(msb) - int(lsb)) + 1]
+            order.append(name)
+            continue
         base, index = (bit.group(1), int(bit.group(2))) if bit else (name, None)
         if base not in buses:
             buses[base] = [direction, set()]
             order.append(base)
+        elif isinstance(buses[base][1], int):
+            raise NetlistError(f"port {base} of {path} is both a vector and single bits")
         buses[base][1].add(index)
-    if re.search(r"^\s*(input|output)\s+\[", text, re.M):
-        raise NetlistError(f"{path} has vector ports, expected bit-level ports")
     if not buses:
         raise NetlistError(f"no ports read from {path}")
     ports = []
     for base in order:
         direction, indices = buses[base]
-        if indices == {None}:
+        if isinstance(indices, int):
+            ports.append((direction, base, indices, False))
+        elif indices == {None}:
             ports.append((direction, base, 1, False))
         elif None in indices or indices != set(range(len(indices))):
             raise NetlistError(f"port {base} of {path} has gaps or mixed bits")

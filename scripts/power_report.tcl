@@ -36,18 +36,9 @@ foreach inst [$block getInsts] {
 }
 set ::clock_tree_built [expr {$tree_cells > 0}]
 read_sdc constraints/fast.sdc
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-if {$spef ne ""} {
-    if {![file isfile $spef]} {
-        stop "parasitics $spef not found"
-    }
-    foreach corner $corners {
-        read_spef -corner $corner $spef
-    }
-} else {
-    set_parasitic_estimates
-    estimate_parasitics -placement
-}
+source scripts/parasitics.tcl
+set parasitics [load_parasitics $database $corners]
+puts "power_report: $database, parasitics $parasitics"
 
 # ACTIVITY
 # The annotation report gives a pin count for each source of activity and for unannotated pins.

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 NETLIST=${NETLIST:-build/flow/1_synth.v}
 DATABASE=${DATABASE:-build/flow/3_1_global.odb}
 SCAN_DB=${SCAN_DB:-build/flow/3_scan.odb}
+SCAN_NETLIST=${SCAN_NETLIST:-build/flow/6_final.v}
 WORK=${WORK:-build/checks/selftest}
 OPENROAD="openroad -no_init -no_splash -exit"
 export THREADS=${THREADS:-4}
@@ -115,6 +116,46 @@ EOF
 else
     echo "selftest: note no scan database at $SCAN_DB, chain damage not tried"
 fi
+
+# SCAN SHIFT
+# In a copy of the scan netlist, a flop of chain 3 takes the SI of the flop two stages before it,
+# so the chain is two flops shorter than its list.
+scan_list="$(dirname "$SCAN_NETLIST")/scan_chains.txt"
+if [ -f "$SCAN_NETLIST" ] && [ -f "$scan_list" ]; then
+    if python3 - "$SCAN_NETLIST" "$scan_list" "$WORK/scan_short.v" <<'EOF'
+import re
+import sys
+netlist, chain_list, damaged = sys.argv[1:]
+rows = [line.split() for line in open(chain_list).read().splitlines()[1:]]
+chain = [row for row in rows if row[0] == "3"]
+start = next(index for index in range(100, len(chain) - 2)
+             if all(row[3].startswith("SDFH") and row[4] == chain[index][4] for row in chain[index:index + 3]))
+text = open(netlist).read()
+
+def instance(name):
+    name = name.replace("\\", "")
+    match = re.search(rf"^\s*\w+\s+\\?{re.escape(name)}\s*\((.*?)\);", text, re.S | re.M)
+    if not match:
+        sys.exit(f"instance {name} not found")
+    return match
+
+first, last = instance(chain[start][2]), instance(chain[start + 2][2])
+source = re.search(r"\.SI\(([^()]*)\)", first.group(1)).group(1)
+body = re.sub(r"\.SI\([^()]*\)", lambda match: f".SI({source})", last.group(1))
+open(damaged, "w").write(text[:last.start(1)] + body + text[last.end(1):])
+EOF
+    then
+        expect_failure scan_sim_chain "chain 3: walking 1 on scan_out\[3\] after [0-9]+ cycles" \
+            scripts/scan_sim --netlist "$WORK/scan_short.v" --chains "$scan_list" --build "$WORK/scan_sim"
+    else
+        echo "selftest: FAIL chain 3 could not be shortened in a copy of $SCAN_NETLIST"
+        failures=$((failures + 1))
+    fi
+else
+    echo "selftest: note no scan netlist at $SCAN_NETLIST, chain shift damage not tried"
+fi
+expect_failure scan_sim_netlist "netlist .* not found" \
+    scripts/scan_sim --netlist "$WORK/missing.v" --chains "$WORK/missing.txt" --build "$WORK/scan_sim"
 
 # CLOCK REPORT
 # The floorplan or global placement has no clock tree.

@@ -19,8 +19,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Taps, fill and decap cells carry no logic and are left out, so they cannot dilute the share.
 set count [dict create SLVT 0 LVT 0 RVT 0]
 set area [dict create SLVT 0.0 LVT 0.0 RVT 0.0]
-set physical_count 0
-set physical_area 0.0
+set tap_count 0
+set tap_area 0.0
+set fill_count 0
+set fill_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -30,9 +32,14 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $cell_area}]
         continue
     }
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
-        incr physical_count
-        set physical_area [expr {$physical_area + $cell_area}]
+    if {[string match TAPCELL* $name]} {
+        incr tap_count
+        set tap_area [expr {$tap_area + $cell_area}]
+        continue
+    }
+    if {[regexp {^(FILLER|DECAP)} $name]} {
+        incr fill_count
+        set fill_area [expr {$fill_area + $cell_area}]
         continue
     }
     if {![regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavour]} {
@@ -58,14 +65,15 @@ foreach vt {SLVT LVT RVT} {
 puts [format "  %-6s %8d %7s %12.1f" all $total "" $logic_area]
 
 # UTILIZATION
+# Fill of a routed database is left out, so that the figure compares with the placed one.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set placeable [expr {$core_area - $macro_area}]
-puts [format "  core %.1f um2, macros %.1f um2, taps and fill %d cells %.1f um2" $core_area $macro_area \
-    $physical_count $physical_area]
+puts [format "  core %.1f um2, macros %.1f um2, taps %d cells %.1f um2, fill %d cells %.1f um2" $core_area \
+    $macro_area $tap_count $tap_area $fill_count $fill_area]
 puts [format "  utilization: %.2f%% of the core (cells, taps and macros), %.2f%% of the area outside the macros (cells and taps)" \
-    [expr {100 * ($logic_area + $physical_area + $macro_area) / $core_area}] \
-    [expr {100 * ($logic_area + $physical_area) / $placeable}]]
+    [expr {100 * ($logic_area + $tap_area + $macro_area) / $core_area}] \
+    [expr {100 * ($logic_area + $tap_area) / $placeable}]]
 
 # The specification allows SLVT on at most 25% of the cells.
 set share [expr {100.0 * [dict get $count SLVT] / $total}]

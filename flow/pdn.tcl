@@ -9,15 +9,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 rails under the rows, M5 and M6 straps over rows and macros alike, and an M8 and M9
-# mesh that carries the supply from its M9 pins. M7 gets a strap only under each M9 strap, since
-# it is a signal layer. The via pitches on M6 to M7 and M8 to M9 keep the cut spacing of the
-# DRC deck, which pdngen's default arrays break.
+# mesh that carries the supply from its M9 pins. M7 straps run at half the M9 pitch and M5 straps
+# are two tracks wide, since the first routed run lost most of its 3.7% static drop in the M5 to
+# M6 vias and along the M6 and M7 straps. The via pitches on M6 to M7 and M8 to M9 keep the cut
+# spacing of the DRC deck, which pdngen's default arrays break.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

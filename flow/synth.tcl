@@ -47,7 +47,8 @@ setattr -unset init
 # COARSE AND FINE SYNTHESIS
 # No full-adder extraction and no generic ABC pass: Booth multipliers and Kogge-Stone carries go
 # to one ABC run against the clock, which beats the platform's FAx1 and HAxp5 chains at this size.
-synth -top $top -noabc -booth -extra-map +/choices/kogge-stone.v
+# No flop is merged into a ROM's read port, so every register keeps its RTL name.
+synth -top $top -noabc -nordff -booth -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
 # FLOPS AND GATES

@@ -1,5 +1,5 @@
-# Prints the [power] feed points for the sign-off configuration: one on each M9 supply pin, at
-# the middle of the pin, where the chip grid's via stack lands on the strap.
+# Prints the [power] feed points for the sign-off configuration. The chip grid lands on each M9
+# supply pin at the block's own strap pitch along it, so each pin gets a point every 21.6 um.
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/2_pdn.odb"}]
 if {![file exists $database]} {
     error "database $database not found"
@@ -7,6 +7,7 @@ if {![file exists $database]} {
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set pitch 21.6
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
@@ -18,13 +19,16 @@ foreach net_name {VDD VSS} {
             foreach box [$bpin getBoxes] {
                 if {[[$box getTechLayer] getName] ne "M9"} continue
                 set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-                lappend points [format {["M9", %.3f, %.3f]} $x $y]
+                set bottom [expr {[$box yMin] / double($dbu)}]
+                set top [expr {[$box yMax] / double($dbu)}]
+                for {set y [expr {$bottom + $pitch / 2}]} {$y < $top} {set y [expr {$y + $pitch}]} {
+                    lappend points [format {["M9", %.3f, %.3f]} $x $y]
+                }
             }
         }
     }
     if {![llength $points]} {
         error "$net_name has no M9 pin"
     }
-    puts "sources.$net_name = \[[join [lsort -unique $points] {, }]\]"
+    puts "sources.$net_name = \[[join [lsort -unique -dictionary $points] {, }]\]"
 }

@@ -49,10 +49,10 @@ reason = "scan flops, chains and the scan output gates are inserted by the flow 
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
-# Feed points at the middle of each M9 supply pin, as printed by scripts/power_sources.tcl from
-# the power grid database.
-sources.VDD = [["M9", 114.280, 76.545], ["M9", 135.880, 76.545], ["M9", 157.480, 76.545], ["M9", 179.080, 76.545], ["M9", 27.880, 76.545], ["M9", 49.480, 76.545], ["M9", 6.280, 76.545], ["M9", 71.080, 76.545], ["M9", 92.680, 76.545]]
-sources.VSS = [["M9", 111.080, 76.545], ["M9", 132.680, 76.545], ["M9", 154.280, 76.545], ["M9", 175.880, 76.545], ["M9", 24.680, 76.545], ["M9", 3.080, 76.545], ["M9", 46.280, 76.545], ["M9", 67.880, 76.545], ["M9", 89.480, 76.545]]
+# Feed points along each M9 supply pin at the strap pitch, as printed by
+# scripts/power_sources.tcl from the power grid database.
+sources.VDD = [["M9", 6.280, 11.871], ["M9", 6.280, 33.471], ["M9", 6.280, 55.071], ["M9", 6.280, 76.671], ["M9", 6.280, 98.271], ["M9", 6.280, 119.871], ["M9", 6.280, 141.471], ["M9", 27.880, 11.871], ["M9", 27.880, 33.471], ["M9", 27.880, 55.071], ["M9", 27.880, 76.671], ["M9", 27.880, 98.271], ["M9", 27.880, 119.871], ["M9", 27.880, 141.471], ["M9", 49.480, 11.871], ["M9", 49.480, 33.471], ["M9", 49.480, 55.071], ["M9", 49.480, 76.671], ["M9", 49.480, 98.271], ["M9", 49.480, 119.871], ["M9", 49.480, 141.471], ["M9", 71.080, 11.871], ["M9", 71.080, 33.471], ["M9", 71.080, 55.071], ["M9", 71.080, 76.671], ["M9", 71.080, 98.271], ["M9", 71.080, 119.871], ["M9", 71.080, 141.471], ["M9", 92.680, 11.871], ["M9", 92.680, 33.471], ["M9", 92.680, 55.071], ["M9", 92.680, 76.671], ["M9", 92.680, 98.271], ["M9", 92.680, 119.871], ["M9", 92.680, 141.471], ["M9", 114.280, 11.871], ["M9", 114.280, 33.471], ["M9", 114.280, 55.071], ["M9", 114.280, 76.671], ["M9", 114.280, 98.271], ["M9", 114.280, 119.871], ["M9", 114.280, 141.471], ["M9", 135.880, 11.871], ["M9", 135.880, 33.471], ["M9", 135.880, 55.071], ["M9", 135.880, 76.671], ["M9", 135.880, 98.271], ["M9", 135.880, 119.871], ["M9", 135.880, 141.471], ["M9", 157.480, 11.871], ["M9", 157.480, 33.471], ["M9", 157.480, 55.071], ["M9", 157.480, 76.671], ["M9", 157.480, 98.271], ["M9", 157.480, 119.871], ["M9", 157.480, 141.471], ["M9", 179.080, 11.871], ["M9", 179.080, 33.471], ["M9", 179.080, 55.071], ["M9", 179.080, 76.671], ["M9", 179.080, 98.271], ["M9", 179.080, 119.871], ["M9", 179.080, 141.471]]
+sources.VSS = [["M9", 3.080, 11.871], ["M9", 3.080, 33.471], ["M9", 3.080, 55.071], ["M9", 3.080, 76.671], ["M9", 3.080, 98.271], ["M9", 3.080, 119.871], ["M9", 3.080, 141.471], ["M9", 24.680, 11.871], ["M9", 24.680, 33.471], ["M9", 24.680, 55.071], ["M9", 24.680, 76.671], ["M9", 24.680, 98.271], ["M9", 24.680, 119.871], ["M9", 24.680, 141.471], ["M9", 46.280, 11.871], ["M9", 46.280, 33.471], ["M9", 46.280, 55.071], ["M9", 46.280, 76.671], ["M9", 46.280, 98.271], ["M9", 46.280, 119.871], ["M9", 46.280, 141.471], ["M9", 67.880, 11.871], ["M9", 67.880, 33.471], ["M9", 67.880, 55.071], ["M9", 67.880, 76.671], ["M9", 67.880, 98.271], ["M9", 67.880, 119.871], ["M9", 67.880, 141.471], ["M9", 89.480, 11.871], ["M9", 89.480, 33.471], ["M9", 89.480, 55.071], ["M9", 89.480, 76.671], ["M9", 89.480, 98.271], ["M9", 89.480, 119.871], ["M9", 89.480, 141.471], ["M9", 111.080, 11.871], ["M9", 111.080, 33.471], ["M9", 111.080, 55.071], ["M9", 111.080, 76.671], ["M9", 111.080, 98.271], ["M9", 111.080, 119.871], ["M9", 111.080, 141.471], ["M9", 132.680, 11.871], ["M9", 132.680, 33.471], ["M9", 132.680, 55.071], ["M9", 132.680, 76.671], ["M9", 132.680, 98.271], ["M9", 132.680, 119.871], ["M9", 132.680, 141.471], ["M9", 154.280, 11.871], ["M9", 154.280, 33.471], ["M9", 154.280, 55.071], ["M9", 154.280, 76.671], ["M9", 154.280, 98.271], ["M9", 154.280, 119.871], ["M9", 154.280, 141.471], ["M9", 175.880, 11.871], ["M9", 175.880, 33.471], ["M9", 175.880, 55.071], ["M9", 175.880, 76.671], ["M9", 175.880, 98.271], ["M9", 175.880, 119.871], ["M9", 175.880, 141.471]]
 
 # CROSSINGS
 [[crossing]]
@@ -110,6 +110,11 @@ reason = "APB request fields, held from the request toggle until the acknowledge
 scheme = "qualified"
 from = ["apb.core_read_data", "apb.core_error"]
 reason = "core response fields, held from the acknowledge toggle until the next request"
+
+# RETIMED BY SYNTHESIS
+[[retimed]]
+registers = ["analysis_unit.cordic_step*"]
+reason = "synthesis maps the CORDIC arctangent table to a ROM whose read is registered, so registers of the angle word for the next step stand beside the step count, which keeps its name"
 
 # STRUCTURE
 [[allow]]

@@ -63,6 +63,9 @@ check-power: scripts/idle_power scripts/power_harness.sv scripts/power_report.tc
 	THREADS=$(CHECK_THREADS) scripts/idle_power --db $(POWER_DB)
 
 # SELF-TEST ON DAMAGED COPIES
-check-selftest: scripts/selftest.sh $(RESET_INPUTS) scripts/check_floorplan.tcl scripts/clock_report.tcl \
-	    scripts/vt_share.tcl scripts/idle_power scripts/power_report.tcl $(BUILD)/1_synth.v $(FLOORPLAN_DB)
-	THREADS=$(CHECK_THREADS) NETLIST=$(BUILD)/1_synth.v DATABASE=$(FLOORPLAN_DB) scripts/selftest.sh
+# The scan database and the final netlist are used where they exist, and are not built for it.
+check-selftest: scripts/selftest.sh $(RESET_INPUTS) $(SCAN_INPUTS) scripts/check_floorplan.tcl \
+	    scripts/clock_report.tcl scripts/parasitics.tcl scripts/vt_share.tcl scripts/idle_power \
+	    scripts/power_report.tcl $(BUILD)/1_synth.v $(FLOORPLAN_DB)
+	THREADS=$(CHECK_THREADS) NETLIST=$(BUILD)/1_synth.v DATABASE=$(FLOORPLAN_DB) SCAN_DB=$(SCAN_DB) \
+	    SCAN_NETLIST=$(SCAN_NETLIST) scripts/selftest.sh

@@ -395,7 +395,16 @@ if {!$check_scan} {
 
     # Scan inputs reached from a net through buffers, inverters and the scan output gates:
     # SI of a scan flop, D of a lock-up latch, or an output port.
-    proc scan_loads {start} {
+    # Bus ports are stored as name[n] by OpenROAD and as name\[n\] by some readers.
+proc scan_port {name chain} {
+    set port [$::block findBTerm "$name\[$chain\]"]
+    if {$port eq "NULL"} {
+        set port [$::block findBTerm "$name\\\[$chain\\\]"]
+    }
+    return $port
+}
+
+proc scan_loads {start} {
         set found {}
         set frontier [list $start 0]
         set seen [dict create]
@@ -444,8 +453,8 @@ if {!$check_scan} {
         }
         set members [dict get $chains $chain]
         set flop_count 0
-        set port_in [$block findBTerm "scan_in\\\[$chain\\\]"]
-        set port_out [$block findBTerm "scan_out\\\[$chain\\\]"]
+        set port_in [scan_port scan_in $chain]
+        set port_out [scan_port scan_out $chain]
         if {$port_in eq "NULL" || $port_out eq "NULL"} {
             fail "chain $chain has no scan_in or scan_out port"
             continue

@@ -93,7 +93,7 @@ reason = "a loss force closes the gate of a source that the other clock has seen
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["clocks.select_fast", "clocks.fast_gate_enable", "clocks.safe_gate_enable", "clocks.fast_divider*", "clocks.safe_divider*", "clocks.fast_monitor.seen", "clocks.safe_monitor.seen", "clocks.safe_monitor.unmasked", "clocks.fast_monitor.force_off", "clocks.safe_monitor.force_off"]
+from = ["clocks.select_fast", "clocks.fast_gate_enable", "clocks.safe_enabled", "clocks.fast_divider*", "clocks.safe_divider*", "clocks.fast_monitor.seen", "clocks.safe_monitor.seen", "clocks.safe_monitor.unmasked", "clocks.fast_monitor.force_off", "clocks.safe_monitor.force_off"]
 reason = "single-bit levels of the core clock mux handshake and the presence monitors"
 
 [[crossing]]

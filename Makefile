@@ -2,6 +2,7 @@ THREADS ?= 8
 export THREADS
 
 BUILD := build/flow
+export BUILD_DIR = $(BUILD)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 RTL := $(sort $(wildcard rtl/*.sv))

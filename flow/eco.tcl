@@ -19,6 +19,59 @@ if {$step eq "extract"} {
     exit
 }
 
+# CLOCK SINKS ON BRANCH NETS
+# The tree builder can leave a register or SRAM clock pin on a branch net that also drives leaf
+# buffers across the core, whose long wire gives that pin a slow edge. Each such pin moves to the
+# leaf net of the nearest leaf buffer on that branch.
+proc is_tree_buffer {inst} {
+    return [string match clkbuf_* [$inst getName]]
+}
+proc is_clock_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    return [expr {([regexp {^(SDF|DFF|DHL|DLL)} [$master getName]] && $pin eq "CLK") ||
+                  ([string match fakeram* [$master getName]] && $pin eq "clk")}]
+}
+proc leaf_net {inst} {
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_tree_buffer [$iterm getInst]]} {
+            return NULL
+        }
+    }
+    return $net
+}
+set branch_moves {}
+foreach net [$block getNets] {
+    set leaves {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[is_tree_buffer [$iterm getInst]]} {
+            set leaf [leaf_net [$iterm getInst]]
+            if {$leaf ne "NULL"} {
+                lappend leaves [list [$iterm getInst] $leaf]
+            }
+        } elseif {[is_clock_sink $iterm]} {
+            lappend sinks $iterm
+        }
+    }
+    if {![llength $sinks] || ![llength $leaves]} continue
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        foreach item $leaves {
+            lassign [[lindex $item 0] getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance [lindex $item 1]]
+            }
+        }
+        lappend branch_moves [list $iterm $net [lindex $best 1]]
+    }
+}
+puts "eco: [llength $branch_moves] clock sinks on branch nets"
+
 # TIMING AS SIGNED OFF
 # Shift is timed with test_mode and scan_en held, as sign-off does, since the run-time copy of the
 # sequential library passes the clock through an open clock gate.
@@ -50,7 +103,7 @@ report_checks -path_delay min -group_path_count 3 -format end > $report_dir/7_ec
 
 # A mode that meets both checks with a few picoseconds to spare passes the database on unchanged.
 set margin 3
-if {$setup_slack >= $margin && $hold_slack >= $margin} {
+if {$setup_slack >= $margin && $hold_slack >= $margin && ![llength $branch_moves]} {
     puts "eco: $mode meets timing, database passed on unchanged"
     write_db $build_dir/$output.odb
     write_def $build_dir/$output.def
@@ -72,6 +125,18 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+set moved_nets {}
+foreach move $branch_moves {
+    lassign $move iterm from to
+    set inst [$iterm getInst]
+    set locked [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $to
+    $inst setDoNotTouch $locked
+    lappend moved_nets $from $to
+    puts "eco: [$inst getName] moved from [$from getName] to [$to getName]"
+}
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -setup -hold -setup_margin 8 -hold_margin 8 -repair_tns 100 -max_utilization 80
@@ -106,6 +171,9 @@ foreach inst $changed {
             dict set rerouted [$net getName] $net
         }
     }
+}
+foreach net $moved_nets {
+    dict set rerouted [$net getName] $net
 }
 foreach net [dict values $rerouted] {
     set wire [$net getWire]

@@ -111,11 +111,6 @@ scheme = "qualified"
 from = ["apb.core_read_data", "apb.core_error"]
 reason = "core response fields, held from the acknowledge toggle until the next request"
 
-# RETIMED BY SYNTHESIS
-[[retimed]]
-registers = ["analysis_unit.cordic_step*"]
-reason = "synthesis maps the CORDIC arctangent table to a ROM whose read is registered, so registers of the angle word for the next step stand beside the step count, which keeps its name"
-
 # STRUCTURE
 [[allow]]
 what = "latch"

@@ -45,5 +45,24 @@ parasitics and the sign-off command's own timing.
      - 0
      - 0
      - 69,313 cells, 9,290.7 um2, 58.1%
+   * - R2
+     - b74c936
+     - routed; sign-off on the clocked and routed databases, no ECO
+     - +23.1
+     - 0
+     - -13.2 (shift, FF, 1 endpoint)
+     - 0
+     - 0
+     - 69,583 cells, 9,300.3 um2, 58.1%
+   * - R3
+     - 086ca0b
+     - routed, ECO, GDS, views, whole sign-off run
+     - +25.7
+     - 0
+     - +3.8 (shift, FF)
+     - 0
+     - 0
+     - 69,900 cells, 9,326.4 um2, 58.2%
 
-Records: ``p1_first_placement.rst``, ``r1_first_route.rst``.
+Records: ``p1_first_placement.rst``, ``r1_first_route.rst``, ``r2_second_route.rst``,
+``r3_third_route.rst``.

@@ -185,8 +185,28 @@ puts "eco: [llength $changed] new or changed cells, [dict size $rerouted] nets r
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_${mode}_congestion.rpt
 
 # ROUTING
+# The access points stored by the first route do not know the new cells, so they are found again.
+# A pin that still has none stops the router (DRT-1231), and its net is then routed again too.
+pin_access
 set drc_report $report_dir/7_eco_${mode}_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} break
+    # The router names the pin only in its log, which make writes to this file.
+    set log [open $build_dir/logs/$output.log]
+    set text [read $log]
+    close $log
+    set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $text]
+    if {$attempt == 3 || ![llength $pins]} {
+        error $message
+    }
+    lassign [lrange $pins end-2 end] -> inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$iterm getNet]
+    puts "eco: [$net getName] routed again, since $inst_name/$pin_name had no access point"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 if {[check_antennas -report_file $report_dir/7_eco_${mode}_antenna.txt]} {
     repair_antennas -jumper_only
     detailed_route -output_drc $drc_report -verbose 1

@@ -9,31 +9,87 @@ control and raises an alarm on a failed step. The block is one flat level, `gusl
 ASAP7 at 900 MHz at the slow corner, with 21 SRAMs, closed in three modes (`fast`, `mon`,
 `shift`) on one routed database.
 
-![Routed layout of gusli_cal, run R1](runs/routed.png)
+![Routed layout of gusli_cal, run R3](runs/routed.png)
 
-**Status: not signed off.** The whole sign-off run on the routed database is not yet SIGNOFF
-PASS; the open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The last whole sign-off run (R3, commit 086ca0b) ended in SIGNOFF FAIL
+with 25 checks passed and three failed (crossings, clocks, static IR drop). Each miss stands in
+`signoff/pending` with its figure and is described below.
 
 ## Targets and results
 
-Figures name the run (see `runs/README.rst`) and the commit that made them.
+Figures name the run (see `runs/README.rst`) and the commit that made them. Timing and power
+figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| FFT of four channels | at most 2,650 core cycles | 2,630 (`FIGURE fft_cycles`) | bench workload, 99da60f |
-| Setup, SS, fast / mon / shift | slack at least 0 | +15.2 / +459 / +907 ps | R1, 92ec97e |
-| Hold, SS and FF, fast / mon | slack at least 0 | +1.7 ps worst (FF) | R1, 92ec97e |
-| Hold, shift | slack at least 0 | -21.8 ps (3 scan inputs) | R1, 92ec97e |
-| Skew per domain, SS | at most 80 ps | 70.6 ps (core), 17.9 ps (clk_cap) | R1, 92ec97e |
-| Insertion delay from each clock port, SS | at most 350 ps | 300.6 ps (core, fast) | R1, 92ec97e |
-| Idle standard-cell power, fast | at most 14% of full load | 12.8% at TT (17.4% at SS) | placed and clocked database of R1 |
-| SLVT share | at most 25% of cells | 16.9% | R1, 92ec97e |
-| Outline | rectangle 1.3:1, 53% at start | 196.3 x 150.9 um core, 53.7% at floorplan | R1, 92ec97e |
-| Signal routing | M1 to M7 | M2 to M7 (M1 pin access only) | R1, 92ec97e |
-| Static IR drop per rail | at most 2.5% | not measured yet | |
-| DRC, LVS, routing | no violation | pass | R1, 92ec97e |
-| Line and branch coverage | at least 90% | 99.3% lines, 98.5% branches | R1, 92ec97e |
-| Mutants | 26 of 30, 14 of 20 control | 93.3%, 80% | R1, 92ec97e |
+| FFT of four channels | at most 2,650 core cycles | 2,630 (`FIGURE fft_cycles`) | bench workload, 086ca0b |
+| Setup, SS, fast / mon / shift | slack at least 0 | +25.7 / +454.5 / +887.4 ps | R3, 086ca0b |
+| Hold, FF, fast and mon / shift | slack at least 0 | +6.5 / +3.8 ps | R3, 086ca0b |
+| Skew per domain, SS, fast and mon | at most 80 ps | 61.9 ps (core), 14.0 ps (clk_cap) | R3, 086ca0b |
+| Insertion delay from each clock port, SS | at most 350 ps | 304.3 ps (core, from clk_fast) | R3, 086ca0b |
+| Clock slew at register clock pins (sign-off, TT) | at most 60 ps | 108.7 ps at one pin | R3, 086ca0b |
+| Idle standard-cell power, fast | at most 14% of full load | 12.78% at TT (17.45% at SS) | R3, 086ca0b |
+| Power, workload at TT | none | 98.7 mW, of which SRAMs 80.3 mW (estimate) | R3, 086ca0b |
+| Static IR drop per rail | at most 2.5% | 3.85% VDD, 3.20% VSS | R3, 086ca0b |
+| SLVT share | at most 25% of cells | 16.78% | R3, 086ca0b |
+| Outline | rectangle 1.3:1, 53% at start | 198.6 x 153.1 um die, 53.9% at placement, 58.2% routed | R3, 086ca0b |
+| Signal routing | M1 to M7 | M2 to M7 (M1 pin access only) | R3, 086ca0b |
+| DRC, LVS, routing | no violation | pass | R3, 086ca0b |
+| Line and branch coverage | at least 90% | 99.3% lines, 98.5% branches | R3, 086ca0b |
+| Mutants | 85% of 30, 70% of 20 control | 96.7%, 95.0% | R3, 086ca0b |
+| Scan shift through all 8 chains | every chain flushes | pass, 997 to 1,000 flops a chain | R3, 086ca0b |
+| Four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | R3, 086ca0b |
+
+## Size at first synthesis
+
+The first synthesis of the whole RTL gave 62,139 cells and 7,988 flops against the plan's
+estimate of 37,000 cells (record `runs/p1_first_placement.rst`). The plan's size is corrected to
+this count; the design was neither padded nor cut. R3 synthesized to 62,119 cells.
+
+| Unit | Cells |
+|---|---|
+| fft_lane (each of four) | 8,734 to 8,762 |
+| analysis | 8,004 |
+| sequencer | 4,681 |
+| capture (each of four) | 2,374 |
+| register_file | 2,108 |
+| fft_control | 1,520 |
+| apb_regs | 678 |
+| stepper, clock_control, frame_counter, synchronizers, gates | 674 |
+
+## RTL freeze
+
+The RTL is frozen at commit 086ca0b. The changes that the layout runs called for before the
+freeze are recorded in `runs/` (R1 to R3): ON_SAFE formed behind its synchronizers, and the
+clk_fast monitor taking clk_fast as lost in reset so that the core is clocked through rst_n.
+From here on, an RTL change needs a reason from a report, a review or a failing test.
+
+## Closed and open
+
+Closed: the specification, reference model and review tables (`doc/`), the full RTL, the bench
+with every review test in, the constraints of the three modes, the flow from synthesis through
+scan, clock tree, routing, ECO, GDS and views, CI, and the project's own checks.
+
+Open:
+
+- Static IR drop (3.85% on R3 against 2.5%). The SRAMs draw 80% of the power, and the drop is
+  spread over the whole core. The power grid was made denser (commit b4e96d3) for the next run.
+- One register clock pin at 108.7 ps of slew on R3. The ECO stage now moves clock pins off branch
+  nets of the tree (commit 1657694) for the next run.
+- The crossing entry for the clk_safe gate enable named the RTL signal rather than its netlist
+  flop on R3; corrected in commit 785d317 for the next run.
+- Two mutants survive (the FFT clock gate's enable stuck at 1, and `coefficient_pending` never
+  cleared). Both only keep the FFT clock gate open while idle, which no port or register shows;
+  they stay listed as misses of the bench rather than be hidden.
+- Idle power is 17.45% of full load at SS; the target is met at TT, the corner that the power
+  analysis uses.
+
+The project's own checks run from `make signoff-checks` (and from `make signoff`): the scan
+shift simulation (`scripts/scan_sim`), the four-state reset simulation (`scripts/reset_sim`),
+idle power (`scripts/idle_power`), skew, insertion delay and clock slew
+(`scripts/clock_report.tcl`), the SLVT share and utilization (`scripts/vt_share.tcl`) and the
+floorplan and scan targets (`scripts/check_floorplan.tcl`). `scripts/selftest.sh` shows each of
+them failing on a damaged input.
 
 ## Tools
 

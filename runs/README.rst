@@ -63,6 +63,15 @@ parasitics and the sign-off command's own timing.
      - 0
      - 0
      - 69,900 cells, 9,326.4 um2, 58.2%
+   * - R4
+     - eb2a6ef
+     - routed, ECO (shift repaired), GDS, views, whole sign-off run
+     - +27.8
+     - 0
+     - +7.9 (shift, FF)
+     - 0
+     - 0
+     - 69,559 cells, 9,295.9 um2, 58.1%
 
 Records: ``p1_first_placement.rst``, ``r1_first_route.rst``, ``r2_second_route.rst``,
-``r3_third_route.rst``.
+``r3_third_route.rst``, ``r4_fourth_route.rst``.

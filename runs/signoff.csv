@@ -4,16 +4,16 @@ gusli_cal,bench_busy_start_ns,48243
 gusli_cal,bench_fft_cycles,2630
 gusli_cal,bench_idle_end_ns,94845
 gusli_cal,bench_idle_start_ns,73845
-gusli_cal,cell_area_um2,9326.36
+gusli_cal,cell_area_um2,9295.9
 gusli_cal,core_area_um2,29634.2
 gusli_cal,die_area_um2,30389
 gusli_cal,excepted_endpoints,1434
 gusli_cal,exceptions,34
-gusli_cal,hold_slack_ns,0.00376
+gusli_cal,hold_slack_ns,0.007917
 gusli_cal,max_delays_ns,10.133
 gusli_cal,period_ns,1.111
-gusli_cal,power_mw,98.6788
-gusli_cal,setup_slack_ns,0.025735
-gusli_cal,synth_cells,62119
-gusli_cal,timed_endpoints,51132
-gusli_cal,wire_length_um,380605
+gusli_cal,power_mw,98.7149
+gusli_cal,setup_slack_ns,0.027834
+gusli_cal,synth_cells,62128
+gusli_cal,timed_endpoints,51042
+gusli_cal,wire_length_um,383801

@@ -9,11 +9,13 @@ control and raises an alarm on a failed step. The block is one flat level, `gusl
 ASAP7 at 900 MHz at the slow corner, with 21 SRAMs, closed in three modes (`fast`, `mon`,
 `shift`) on one routed database.
 
-![Routed layout of gusli_cal, run R3](runs/routed.png)
+![Routed layout of gusli_cal, run R4](runs/routed.png)
 
-**Status: not signed off.** The last whole sign-off run (R3, commit 086ca0b) ended in SIGNOFF FAIL
-with 25 checks passed and three failed (crossings, clocks, static IR drop). Each miss stands in
-`signoff/pending` with its figure and is described below.
+**Status: not signed off.** The last whole sign-off run (R4, commit eb2a6ef) passed 25 checks,
+slack in all three modes at every corner among them. Static IR drop is still open at 2.93%
+against 2.5%, and it stands in `signoff/pending`. The run also failed the two pending rows of R3
+for crossings and clocks, because nothing failed under them any more; those rows were then
+removed.
 
 ## Targets and results
 
@@ -22,29 +24,30 @@ figures that involve the SRAMs rest on their typical-only views and are estimate
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| FFT of four channels | at most 2,650 core cycles | 2,630 (`FIGURE fft_cycles`) | bench workload, 086ca0b |
-| Setup, SS, fast / mon / shift | slack at least 0 | +25.7 / +454.5 / +887.4 ps | R3, 086ca0b |
-| Hold, FF, fast and mon / shift | slack at least 0 | +6.5 / +3.8 ps | R3, 086ca0b |
-| Skew per domain, SS, fast and mon | at most 80 ps | 61.9 ps (core), 14.0 ps (clk_cap) | R3, 086ca0b |
-| Insertion delay from each clock port, SS | at most 350 ps | 304.3 ps (core, from clk_fast) | R3, 086ca0b |
-| Clock slew at register clock pins (sign-off, TT) | at most 60 ps | 108.7 ps at one pin | R3, 086ca0b |
-| Idle standard-cell power, fast | at most 14% of full load | 12.78% at TT (17.45% at SS) | R3, 086ca0b |
-| Power, workload at TT | none | 98.7 mW, of which SRAMs 80.3 mW (estimate) | R3, 086ca0b |
-| Static IR drop per rail | at most 2.5% | 3.85% VDD, 3.20% VSS | R3, 086ca0b |
-| SLVT share | at most 25% of cells | 16.78% | R3, 086ca0b |
-| Outline | rectangle 1.3:1, 53% at start | 198.6 x 153.1 um die, 53.9% at placement, 58.2% routed | R3, 086ca0b |
-| Signal routing | M1 to M7 | M2 to M7 (M1 pin access only) | R3, 086ca0b |
-| DRC, LVS, routing | no violation | pass | R3, 086ca0b |
-| Line and branch coverage | at least 90% | 99.3% lines, 98.5% branches | R3, 086ca0b |
-| Mutants | 85% of 30, 70% of 20 control | 96.7%, 95.0% | R3, 086ca0b |
-| Scan shift through all 8 chains | every chain flushes | pass, 997 to 1,000 flops a chain | R3, 086ca0b |
-| Four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | R3, 086ca0b |
+| FFT of four channels | at most 2,650 core cycles | 2,630 (`FIGURE fft_cycles`) | bench workload, R4, eb2a6ef |
+| Setup, SS, fast / mon / shift | slack at least 0 | +27.8 / +445.5 / +877.2 ps | R4, eb2a6ef |
+| Hold, FF, fast and mon / shift | slack at least 0 | +8.2 / +7.9 ps | R4, eb2a6ef |
+| Skew per domain, SS, fast and mon | at most 80 ps | 77.3 ps (core), 27.3 ps (clk_cap) | R4, eb2a6ef |
+| Insertion delay from each clock port, SS | at most 350 ps | 300.3 ps (core, from clk_fast) | R4, eb2a6ef |
+| Clock slew at register clock pins (sign-off) | at most 60 ps | 28.7 ps | R4, eb2a6ef |
+| Idle standard-cell power, fast | at most 14% of full load | 13.03% at TT (17.73% at SS) | R4, eb2a6ef |
+| Power, workload at TT | none | 98.7 mW, of which SRAMs 80.3 mW (estimate) | R4, eb2a6ef |
+| Static IR drop per rail | at most 2.5% | 2.93% VDD (open), VSS within | R4, eb2a6ef |
+| SLVT share | at most 25% of cells | 16.82% of 69,559 cells | R4, eb2a6ef |
+| Outline | rectangle 1.3:1, 53% at start | 198.5 x 153.1 um die, 53.9% at placement, 58.1% routed | R4, eb2a6ef |
+| Signal routing | M1 to M7 | M2 to M7 (M1 pin access only) | R4, eb2a6ef |
+| DRC, LVS, routing | no violation | pass | R4, eb2a6ef |
+| Line and branch coverage | at least 90% | 99.3% lines, 98.5% branches | R4, eb2a6ef |
+| Mutants | 85% of 30, 70% of 20 control | 96.7%, 95.0% | R4, eb2a6ef |
+| Scan shift through all 8 chains | every chain flushes | pass, 996 to 998 flops a chain | R4, eb2a6ef |
+| Four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | R4, eb2a6ef |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 6 of 6 steps pass in 20 minutes at 4 threads | commit 9f212c7 |
 
 ## Size at first synthesis
 
 The first synthesis of the whole RTL gave 62,139 cells and 7,988 flops against the plan's
 estimate of 37,000 cells (record `runs/p1_first_placement.rst`). The plan's size is corrected to
-this count; the design was neither padded nor cut. R3 synthesized to 62,119 cells.
+this count; the design was neither padded nor cut. R4 synthesized to 62,128 cells.
 
 | Unit | Cells |
 |---|---|
@@ -72,17 +75,19 @@ scan, clock tree, routing, ECO, GDS and views, CI, and the project's own checks.
 
 Open:
 
-- Static IR drop (3.85% on R3 against 2.5%). The SRAMs draw 80% of the power, and the drop is
-  spread over the whole core. The power grid was made denser (commit b4e96d3) for the next run.
-- One register clock pin at 108.7 ps of slew on R3. The ECO stage now moves clock pins off branch
-  nets of the tree (commit 1657694) for the next run.
-- The crossing entry for the clk_safe gate enable named the RTL signal rather than its netlist
-  flop on R3; corrected in commit 785d317 for the next run.
+- Static IR drop, 2.93% on VDD in R4 against 2.5% (3.85% in R3, before the M5 straps were
+  widened and the M7 straps doubled). The SRAMs draw 80% of the power and the worst point lies
+  under the bottom SRAM row of lane 3. Two grid attempts have missed; the next is more M5 to M6
+  cuts (wider M6 straps) and denser M5 straps over the SRAMs.
+- Core clock skew is 77.3 ps at SS against 80 ps, with little margin since three clock pins
+  moved from branch nets to leaf nets in the ECO stage.
 - Two mutants survive (the FFT clock gate's enable stuck at 1, and `coefficient_pending` never
   cleared). Both only keep the FFT clock gate open while idle, which no port or register shows;
   they stay listed as misses of the bench rather than be hidden.
-- Idle power is 17.45% of full load at SS; the target is met at TT, the corner that the power
+- Idle power is 17.73% of full load at SS; the target is met at TT, the corner that the power
   analysis uses.
+- The scan shift simulation has no delays, so it proves connections, lengths, inversions and
+  output gating but not shift timing, which the shift mode's timing run covers.
 
 The project's own checks run from `make signoff-checks` (and from `make signoff`): the scan
 shift simulation (`scripts/scan_sim`), the four-state reset simulation (`scripts/reset_sim`),

@@ -86,6 +86,9 @@ Open:
   they stay listed as misses of the bench rather than be hidden.
 - Idle power is 17.73% of full load at SS; the target is met at TT, the corner that the power
   analysis uses.
+- `make signoff` has not yet been run as one command from a clean checkout. R3 and R4 were
+  built with `make all` in build folders of their own, and the sign-off command and the
+  project's checks were then run on them with the same commands as `make signoff`.
 - The scan shift simulation has no delays, so it proves connections, lengths, inversions and
   output gating but not shift timing, which the shift mode's timing run covers.
 

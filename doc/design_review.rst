@@ -159,3 +159,23 @@ A later reading of the plan found six more cases.
        enable with the clk_fast-domain mask of clk_safe and can glitch into the synchronizer.
      - The enable and the mask are synchronized separately and ON_SAFE is formed behind them.
      - Fixed in the design. The sign-off crossing check lists the mask as a synchronized level.
+
+A review of the clock-switch outputs after RTL freeze found one more case. Its fix is the only
+change to the RTL after the freeze.
+
+.. list-table:: Case found after RTL freeze
+   :header-rows: 1
+   :widths: 16 32 30 22
+
+   * - Case
+     - Failing case
+     - Fix
+     - Outcome
+   * - mon_ack from two domains
+     - ``mon_ack`` was the AND of the clk_safe gate enable and the clk_fast-domain mask of
+       clk_safe. When both change together it can glitch, and a receiver's synchronizer can take
+       the glitch as an acknowledge.
+     - The mask is synchronized into the clk_safe domain, and ``mon_ack`` is driven by a single
+       clk_safe flop. It follows the gate enable by one clk_safe cycle.
+     - Fixed in the design. The testbench checks that ``mon_ack`` changes only at rising edges
+       of ``clk_safe`` in every clock-switch and clock-loss test.

@@ -12,7 +12,7 @@ module clock_control (
   output logic clk_core,
   output logic cap_clock,
   output logic apb_clock,
-  output logic mon_ack,           // clk_safe and clk_fast levels combined
+  output logic mon_ack,           // clk_safe domain flop
   output logic safe_enabled,      // clk_safe domain
   output logic safe_mask_open,    // clk_fast domain
   output logic fast_lost,         // clk_safe domain
@@ -46,6 +46,7 @@ module clock_control (
   logic       fast_force_sync;
   logic       safe_force_sync;
   logic       safe_lost_qualified;
+  logic       safe_unmasked_sync;
 
   logic       fast_gate_input;
   logic       safe_gate_input;
@@ -128,6 +129,13 @@ module clock_control (
     .data_out (safe_force_sync)
   );
 
+  sync_2ff safe_mask_synchronizer (
+    .clk      (safe_clock),
+    .reset    (safe_reset),
+    .data_in  (safe_unmasked),
+    .data_out (safe_unmasked_sync)
+  );
+
   always_ff @(posedge safe_clock) begin
     if (safe_reset) begin
       safe_divider <= 1'b0;
@@ -166,7 +174,12 @@ module clock_control (
     safe_gate_enable <= !select_fast && (!fast_enable_sync || !fast_unmasked) && !(safe_force_sync && fast_seen);
   end
 
-  assign mon_ack = safe_gate_enable && safe_unmasked_qualified;
+  // The acknowledge is a single flop, because a receiver's synchronizer could
+  // take a glitch of the two-domain level as an acknowledge.
+  always_ff @(posedge safe_clock) begin
+    mon_ack <= safe_gate_enable && (safe_unmasked_sync || !fast_seen);
+  end
+
   assign safe_enabled = safe_gate_enable;
   assign fast_lost = !fast_seen;
 

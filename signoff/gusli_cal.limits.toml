@@ -9,10 +9,9 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram7_256x32 = 1.5
-macro_mw.fakeram_256x64 = 2.5
-macro_mw.fakeram7_128x64 = 2.5
+# SRAM power for the IR analysis is the kit's own SRAM model. Clocked every cycle at 900 MHz it
+# draws about 2.55 mW per macro (2.69 pJ a cycle and 0.13 mW leakage), at or above the estimates of
+# 1.5 mW per 256x32 and 2.5 mW per 256x64 or 128x64, so nothing is added to it.
 
 [[timing.clock]]
 name = ["clk_fast"]
@@ -80,3 +79,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_fft_cycles"
 max = 2650
+
+# Outline at 53% starting utilization of the frozen netlist's cells and SRAMs, 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 30500

@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 THREADS ?= 8
 export THREADS
 
@@ -13,7 +14,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 .PHONY: all synth floorplan place reports picture ci-place clean FORCE
 .DELETE_ON_ERROR:
 
-all: reports picture $(BUILD)/6_final.gds views runs/routed.png
+all: reports picture $(BUILD)/7_final.gds views runs/routed.png
 
 # CONTENT STAMPS
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a
@@ -118,15 +119,21 @@ model-test:
 # SIGN-OFF
 # Everything from a clean checkout to GDS and the views, then the sign-off command and the
 # project's own checks of what it does not measure.
-signoff: $(BUILD)/6_final.gds views
-	signoff run $(SIGNOFF_CONFIG) -j 4 | tee build/signoff.txt
-	$(MAKE) --no-print-directory signoff-checks
+signoff: $(BUILD)/7_final.gds views runs/routed.png
+	@mkdir -p build
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j 8 --record > build/signoff.txt 2>&1 || status=1; \
+	cat build/signoff.txt; \
+	$(MAKE) --no-print-directory signoff-checks 2>&1 | tee build/signoff_checks.txt; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	exit $$status
 
 signoff-checks:
 	@status=0; \
-	for target in check-reset check-floorplan check-floorplan-scan check-scan check-clocks check-vt check-power; do \
+	for target in check-reset check-floorplan check-floorplan-scan check-scan check-clocks check-vt check-power check-views; do \
 	    $(MAKE) --no-print-directory $$target || { echo "$$target FAILED"; status=1; }; \
 	done; \
+	echo "signoff-checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
 clean:

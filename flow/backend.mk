@@ -1,12 +1,12 @@
-# The back end runs from $(BUILD)/3_place.odb, and the ECO database 7_eco.odb is the final layout
-# from which the netlist, GDS and views are written. It uses the root Makefile's BUILD, STAMPS, LOGS,
+# The back end runs from $(BUILD)/3_place.odb to the final database 7_final.odb, from which the
+# netlist, GDS and views are written. It uses the root Makefile's BUILD, STAMPS, LOGS,
 # SDC, MODES, OPENROAD, PYTHON_EXE, TOOLS and update_stamp.
 BACKEND_OPENROAD := THREADS=8 $(OPENROAD)
 VIEWS := $(BUILD)/views
 CORNERS := SS TT FF
 CLOCK_REPORTS := $(foreach mode,fast mon,$(foreach corner,ss ff,$(BUILD)/reports/cts_$(mode)_$(corner)_clocks.txt))
 
-.PHONY: scan cts route eco final gds views routed-picture
+.PHONY: scan cts route eco recover final gds views routed-picture
 
 # STAMPS
 $(STAMPS)/scan: $(BUILD)/3_place.odb flow/setup.tcl flow/scan.tcl $(SDC) FORCE
@@ -17,13 +17,15 @@ $(STAMPS)/cts_reports: $(BUILD)/4_cts.odb flow/setup.tcl flow/clock_report.tcl $
 	$(call update_stamp,$(TOOLS))
 $(STAMPS)/route: $(BUILD)/4_cts.odb flow/setup.tcl flow/route.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
-$(STAMPS)/eco: $(BUILD)/6_final.odb flow/setup.tcl flow/eco.tcl $(SDC) FORCE
+$(STAMPS)/eco: $(BUILD)/5_route.odb flow/setup.tcl flow/eco.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
-$(STAMPS)/final: $(BUILD)/7_eco.odb flow/setup.tcl flow/finish.tcl $(SDC) FORCE
+$(STAMPS)/recover: $(BUILD)/6_eco.odb flow/setup.tcl flow/eco.tcl flow/recover.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
-$(STAMPS)/gds: $(BUILD)/7_eco.def flow/stream_gds.py FORCE
+$(STAMPS)/final: $(BUILD)/7_final.odb flow/setup.tcl flow/finish.tcl $(SDC) FORCE
+	$(call update_stamp,$(TOOLS))
+$(STAMPS)/gds: $(BUILD)/7_final.def flow/stream_gds.py FORCE
 	$(call update_stamp,klayout -v)
-$(STAMPS)/views: $(BUILD)/7_eco.odb flow/setup.tcl flow/views.tcl $(SDC) FORCE
+$(STAMPS)/views: $(BUILD)/7_final.odb flow/setup.tcl flow/views.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
 
 # SCAN SWAP AND STITCH
@@ -46,9 +48,9 @@ $(CLOCK_REPORTS) &: $(STAMPS)/cts_reports
 	@cat $(BUILD)/reports/cts_*_clocks.txt
 
 # ROUTING AND FILL
-route: $(BUILD)/6_final.odb
-$(BUILD)/5_route.odb $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
-$(BUILD)/6_final.odb: $(STAMPS)/route
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.def: $(BUILD)/5_route.odb ;
+$(BUILD)/5_route.odb: $(STAMPS)/route
 	$(BACKEND_OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || { tail -20 $(LOGS)/5_route.log; false; }
 
 # TIMING ECO ON THE ROUTED BLOCK
@@ -60,34 +62,50 @@ define eco_round
 	FLOW_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(BACKEND_OPENROAD) flow/eco.tcl \
 	    > $(LOGS)/$(3).log 2>&1 || { tail -20 $(LOGS)/$(3).log; false; }
 endef
-eco: $(BUILD)/7_eco.odb
-$(BUILD)/7_eco.def: $(BUILD)/7_eco.odb ;
-$(BUILD)/7_eco.odb: $(STAMPS)/eco
-	$(call eco_round,shift,6_final,7_1_eco)
-	$(call eco_round,mon,7_1_eco,7_2_eco)
-	$(call eco_round,fast,7_2_eco,7_eco)
+eco: $(BUILD)/6_eco.odb
+$(BUILD)/6_eco.odb: $(STAMPS)/eco
+	$(call eco_round,shift,5_route,6_1_eco)
+	$(call eco_round,mon,6_1_eco,6_2_eco)
+	$(call eco_round,fast,6_2_eco,6_eco)
+
+# LEAKAGE RECOVERY AND FINAL DATABASE
+# Cells with setup slack to spare in fast mode move to a higher threshold, and mon and then shift
+# mode take back any swap on a path that they need. A threshold swap keeps the footprint and the
+# wiring, so the ECO database's parasitics serve every session.
+define recover_round
+	FLOW_MODE=$(1) RECOVER_INPUT=$(2) RECOVER_OUTPUT=$(3) RECOVER_SPEF=$(BUILD)/6_eco.spef \
+	    $(BACKEND_OPENROAD) flow/recover.tcl > $(LOGS)/$(3).log 2>&1 || { tail -20 $(LOGS)/$(3).log; false; }
+endef
+recover: $(BUILD)/7_final.odb
+$(BUILD)/7_final.def: $(BUILD)/7_final.odb ;
+$(BUILD)/7_final.odb: $(STAMPS)/recover
+	FLOW_STEP=extract ECO_INPUT=6_eco ECO_OUTPUT=6_eco $(BACKEND_OPENROAD) flow/eco.tcl \
+	    > $(LOGS)/6_eco_extract.log 2>&1 || { tail -20 $(LOGS)/6_eco_extract.log; false; }
+	$(call recover_round,fast,6_eco,7_1_final)
+	$(call recover_round,mon,7_1_final,7_2_final)
+	$(call recover_round,shift,7_2_final,7_final)
 
 # NETLIST, ABSTRACT AND MODE CONSTRAINTS
-final: $(BUILD)/6_final.v
-$(BUILD)/6_final.v: $(STAMPS)/final
+final: $(BUILD)/7_final.v
+$(BUILD)/7_final.v: $(STAMPS)/final
 	for mode in $(MODES); do \
-	    FLOW_MODE=$$mode $(BACKEND_OPENROAD) flow/finish.tcl > $(LOGS)/6_finish_$$mode.log 2>&1 || exit 1; \
+	    FLOW_MODE=$$mode $(BACKEND_OPENROAD) flow/finish.tcl > $(LOGS)/7_finish_$$mode.log 2>&1 || exit 1; \
 	done
 
 # GDS
-gds: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(STAMPS)/gds
-	$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/7_eco.def $@ gusli_cal > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; false; }
+gds: $(BUILD)/7_final.gds
+$(BUILD)/7_final.gds: $(STAMPS)/gds
+	$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/7_final.def $@ gusli_cal > $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; false; }
 
 # TIMING VIEWS AND PARASITICS
-views: $(BUILD)/6_final.v $(foreach corner,$(CORNERS),$(VIEWS)/gusli_cal_$(corner).lib)
+views: $(BUILD)/7_final.v $(foreach corner,$(CORNERS),$(VIEWS)/gusli_cal_$(corner).lib)
 $(foreach corner,$(CORNERS),$(VIEWS)/gusli_cal_$(corner).lib): $(VIEWS)/gusli_cal_%.lib: $(STAMPS)/views
-	FLOW_CORNERS=$* $(BACKEND_OPENROAD) flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 || { tail -20 $(LOGS)/6_views_$*.log; false; }
+	FLOW_CORNERS=$* $(BACKEND_OPENROAD) flow/views.tcl > $(LOGS)/7_views_$*.log 2>&1 || { tail -20 $(LOGS)/7_views_$*.log; false; }
 
 # ROUTED LAYOUT PICTURE
 routed-picture: runs/routed.png
-$(STAMPS)/routed_picture: $(BUILD)/7_eco.odb flow/setup.tcl flow/layout_image.tcl FORCE
+$(STAMPS)/routed_picture: $(BUILD)/7_final.odb flow/setup.tcl flow/layout_image.tcl FORCE
 	$(call update_stamp,$(TOOLS))
 runs/routed.png: $(STAMPS)/routed_picture
-	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(BUILD)/7_eco.odb IMAGE_FILE=$@ $(BACKEND_OPENROAD) flow/layout_image.tcl \
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(BUILD)/7_final.odb IMAGE_FILE=$@ $(BACKEND_OPENROAD) flow/layout_image.tcl \
 	    > $(LOGS)/layout_image_routed.log 2>&1

@@ -3,7 +3,7 @@ if {[llength $corners] != 1} {
     error "the clock report reads one corner a session, not $corners"
 }
 set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : "cts"}]
-read_db $build_dir/[dict get {cts 4_cts final 7_eco} $stage].odb
+read_db $build_dir/[dict get {cts 4_cts final 7_final} $stage].odb
 set ::clock_tree_built 1
 if {$mode eq "shift"} {
     set flow_free_test_pins 1

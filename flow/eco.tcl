@@ -91,15 +91,15 @@ proc slack_summary {label} {
         $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
         $hold [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
     puts $line
-    set file [open $::report_dir/7_eco_$::mode.txt a]
+    set file [open $::report_dir/6_eco_$::mode.txt a]
     puts $file $line
     close $file
     return [list $setup $hold]
 }
-file delete $report_dir/7_eco_$mode.txt
+file delete $report_dir/6_eco_$mode.txt
 lassign [slack_summary extracted] setup_slack hold_slack
-report_checks -path_delay max -group_path_count 3 -format end > $report_dir/7_eco_${mode}_setup_before.txt
-report_checks -path_delay min -group_path_count 3 -format end > $report_dir/7_eco_${mode}_hold_before.txt
+report_checks -path_delay max -group_path_count 3 -format end > $report_dir/6_eco_${mode}_setup_before.txt
+report_checks -path_delay min -group_path_count 3 -format end > $report_dir/6_eco_${mode}_hold_before.txt
 
 # A mode that meets both checks with a few picoseconds to spare passes the database on unchanged.
 set margin 3
@@ -182,13 +182,13 @@ foreach net [dict values $rerouted] {
     }
 }
 puts "eco: [llength $changed] new or changed cells, [dict size $rerouted] nets routed again"
-global_route -end_incremental -congestion_report_file $report_dir/7_eco_${mode}_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/6_eco_${mode}_congestion.rpt
 
 # ROUTING
 # The access points stored by the first route do not know the new cells, so they are found again.
 # A pin that still has none stops the router (DRT-1231), and its net is then routed again too.
 pin_access
-set drc_report $report_dir/7_eco_${mode}_drc.rpt
+set drc_report $report_dir/6_eco_${mode}_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} break
     # The router names the pin only in its log, which make writes to this file.
@@ -207,7 +207,7 @@ for {set attempt 1} {1} {incr attempt} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-if {[check_antennas -report_file $report_dir/7_eco_${mode}_antenna.txt]} {
+if {[check_antennas -report_file $report_dir/6_eco_${mode}_antenna.txt]} {
     repair_antennas -jumper_only
     detailed_route -output_drc $drc_report -verbose 1
 }

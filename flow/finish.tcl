@@ -2,7 +2,7 @@ if {![info exists ::env(FLOW_CORNERS)]} {
     set ::env(FLOW_CORNERS) SS
 }
 source flow/setup.tcl
-read_db $build_dir/7_eco.odb
+read_db $build_dir/7_final.odb
 set view_dir $build_dir/views
 file mkdir $view_dir
 
@@ -21,12 +21,12 @@ if {$mode eq "fast"} {
     foreach vt {L R SL} {
         lappend physical_only FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
     }
-    write_verilog -remove_cells $physical_only $build_dir/6_final.v
+    write_verilog -remove_cells $physical_only $build_dir/7_final.v
 
     # NAME CLASHES
     # A netlist reader refuses an instance that shares its name with a net or port, so no name of
     # the written netlist may be both.
-    set file [open $build_dir/6_final.v]
+    set file [open $build_dir/7_final.v]
     set nets [dict create]
     set clashes {}
     while {[gets $file line] >= 0} {
@@ -38,11 +38,11 @@ if {$mode eq "fast"} {
     }
     close $file
     if {[llength $clashes]} {
-        file delete $build_dir/6_final.v
-        error "[llength $clashes] instances share a net's name in 6_final.v: [join [lrange $clashes 0 9] {, }]"
+        file delete $build_dir/7_final.v
+        error "[llength $clashes] instances share a net's name in 7_final.v: [join [lrange $clashes 0 9] {, }]"
     }
     if {![dict size $nets]} {
-        error "no net found in 6_final.v"
+        error "no net found in 7_final.v"
     }
 
     # ABSTRACT

@@ -88,7 +88,7 @@ if {[file exists $drc_report]} {
     close $file
 }
 puts "route: $violations DRC violations after detailed route"
-write_db $build_dir/5_route.odb
+write_db $build_dir/5_2_droute.odb
 
 # FILL
 # Plain fillers only, so that no decap metal comes near a routed wire. The filler placer matches
@@ -103,5 +103,5 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
+write_db $build_dir/5_route.odb
+write_def $build_dir/5_route.def

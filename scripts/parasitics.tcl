@@ -28,7 +28,7 @@ proc load_parasitics {database corners} {
     set files {}
     foreach corner $corners {
         set candidates [list [file rootname $database].spef]
-        if {[file normalize $database] eq [file normalize $::build_dir/7_eco.odb]} {
+        if {[file normalize $database] eq [file normalize $::build_dir/7_final.odb]} {
             set candidates [linsert $candidates 0 $::build_dir/views/${::design_top}_$corner.spef]
         }
         foreach candidate $candidates {

@@ -4,12 +4,12 @@ patience = 4
 
 [vars]
 flow = "build/flow"
-stage = "7_eco"
+stage = "7_final"
 
 [files]
 synth = "$flow/1_synth.v"
 odb = "$flow/$stage.odb"
-gds = "$flow/6_final.gds"
+gds = "$flow/$stage.gds"
 
 # MODES
 [[mode]]

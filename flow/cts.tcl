@@ -53,6 +53,12 @@ proc is_buffer {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
+# The tree builder's dummy loads are inverters with a floating output. They are neither sinks nor
+# tree buffers, and a net that drives one is not a leaf net for that.
+proc is_dummy_load {inst} {
+    return [expr {[string match clkload* [$inst getName]] || [regexp {^CKINV} [[$inst getMaster] getName]]}]
+}
+
 # Moves the given loads of a net behind a new buffer beside them. The edit is made in the database
 # with dont_touch lifted for it, since the resizer refuses dont_touch loads. The new net must not
 # share the buffer's name, or a SPEF reader takes its nodes for the buffer's pins.
@@ -146,6 +152,9 @@ proc clock_leaves {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            if {[is_dummy_load $inst]} {
+                continue
+            }
             if {[is_buffer $inst]} {
                 set next [output_net $inst]
                 if {$next ne "NULL"} {

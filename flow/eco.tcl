@@ -22,7 +22,8 @@ if {$step eq "extract"} {
 # CLOCK SINKS ON BRANCH NETS
 # The tree builder can leave a register or SRAM clock pin on a branch net that also drives leaf
 # buffers across the core, whose long wire gives that pin a slow edge. Each such pin moves to the
-# leaf net of the nearest leaf buffer on that branch.
+# leaf net on that branch whose sinks arrive closest to the pin's own arrival, so that the move
+# changes neither the skew nor the pin's paths by more than the spread of that branch's leaves.
 proc is_tree_buffer {inst} {
     return [string match clkbuf_* [$inst getName]]
 }
@@ -41,7 +42,7 @@ proc leaf_net {inst} {
     }
     return $net
 }
-set branch_moves {}
+set branch_sinks {}
 foreach net [$block getNets] {
     set leaves {}
     set sinks {}
@@ -50,27 +51,19 @@ foreach net [$block getNets] {
         if {[is_tree_buffer [$iterm getInst]]} {
             set leaf [leaf_net [$iterm getInst]]
             if {$leaf ne "NULL"} {
-                lappend leaves [list [$iterm getInst] $leaf]
+                lappend leaves $leaf
             }
         } elseif {[is_clock_sink $iterm]} {
             lappend sinks $iterm
         }
     }
-    if {![llength $sinks] || ![llength $leaves]} continue
     foreach iterm $sinks {
-        lassign [[$iterm getInst] getLocation] x y
-        set best ""
-        foreach item $leaves {
-            lassign [[lindex $item 0] getLocation] leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance [lindex $item 1]]
-            }
+        if {[llength $leaves]} {
+            lappend branch_sinks [list $iterm $net $leaves]
         }
-        lappend branch_moves [list $iterm $net [lindex $best 1]]
     }
 }
-puts "eco: [llength $branch_moves] clock sinks on branch nets"
+puts "eco: [llength $branch_sinks] clock sinks on branch nets"
 
 # TIMING AS SIGNED OFF
 # Shift is timed with test_mode and scan_en held, as sign-off does, since the run-time copy of the
@@ -98,6 +91,53 @@ proc slack_summary {label} {
 }
 file delete $report_dir/6_eco_$mode.txt
 lassign [slack_summary extracted] setup_slack hold_slack
+
+# LEAF OF MATCHING LATENCY
+proc pin_arrival {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e6} {
+        return ""
+    }
+    return $arrival
+}
+proc leaf_latency {net} {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_clock_sink $iterm]} {
+            set arrival [pin_arrival $iterm]
+            if {$arrival ne ""} {
+                lappend arrivals $arrival
+            }
+        }
+    }
+    if {![llength $arrivals]} {
+        return ""
+    }
+    set arrivals [lsort -real $arrivals]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+set branch_moves {}
+foreach item $branch_sinks {
+    lassign $item iterm net leaves
+    set arrival [pin_arrival $iterm]
+    set best ""
+    foreach leaf $leaves {
+        set latency [leaf_latency $leaf]
+        if {$latency eq ""} continue
+        set difference [expr {$arrival eq "" ? 0.0 : abs($latency - $arrival)}]
+        if {$best eq "" || $difference < [lindex $best 0]} {
+            set best [list $difference $leaf $latency]
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf net with timed sinks below [$net getName] for [[$iterm getInst] getName]"
+    }
+    lappend branch_moves [list $iterm $net [lindex $best 1]]
+    puts [format "eco: %s at %s ps goes to %s, whose sinks arrive at %.1f ps" [[$iterm getInst] getName] \
+        [expr {$arrival eq "" ? "untimed" : [format %.1f $arrival]}] \
+        [[lindex $best 1] getName] [lindex $best 2]]
+}
 report_checks -path_delay max -group_path_count 3 -format end > $report_dir/6_eco_${mode}_setup_before.txt
 report_checks -path_delay min -group_path_count 3 -format end > $report_dir/6_eco_${mode}_hold_before.txt
 

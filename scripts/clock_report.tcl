@@ -4,13 +4,134 @@ proc stop {message} {
     exit 1
 }
 
+# TABLE OF RUNS
+# With CLOCK_RUNS (mode, corner and log of each run), the results of the runs are put in one table
+# by domain and port, and no database is read. A run without its result lines and verdict is
+# reported as not run, and the table then fails.
+if {[info exists ::env(CLOCK_RUNS)]} {
+    set runs $::env(CLOCK_RUNS)
+    if {![llength $runs] || [llength $runs] % 3} {
+        stop "CLOCK_RUNS must list mode, corner and log for each run"
+    }
+    set columns {}
+    set clocks_of [dict create]
+    set values [dict create]
+    set databases {}
+    set parasitics {}
+    set failures 0
+    foreach {mode corner log} $runs {
+        set column "$mode $corner"
+        lappend columns $column
+        if {![file isfile $log]} {
+            puts "FAIL $mode $corner: no log $log"
+            incr failures
+            continue
+        }
+        set file [open $log]
+        set text [read $file]
+        close $file
+        set header [regexp -line -inline "^clock_report: (\\S+), mode $mode, corner $corner, parasitics (.*)$" $text]
+        set verdict [regexp -line "^clock_report: (PASS in mode $mode at $corner|FAIL, \[0-9\]+ failure)" $text]
+        if {![llength $header] || !$verdict || ![regexp -line {^result clock } $text]} {
+            puts "FAIL $mode $corner: $log holds no finished run of that mode and corner"
+            incr failures
+            continue
+        }
+        lappend databases [lindex $header 1]
+        lappend parasitics "$corner [lindex $header 2]"
+        dict set clocks_of $column {}
+        foreach line [split $text "\n"] {
+            if {[regexp {^result clock (\S+) 0$} $line -> clock]} {
+                dict lappend clocks_of $column $clock
+            } elseif {[regexp {^result clock (\S+) (\d+) (\S+) (\S+)$} $line -> clock count low high]} {
+                dict lappend clocks_of $column $clock
+                dict set values $column port $clock [format "%.1f/%.1f" $low $high]
+            } elseif {[regexp {^result domain (\S+) (\S+) (\d+) (\S+) (\S+) (\S+)$} $line -> domain clock count low high skew]} {
+                dict set values $column skew [list $domain $clock] [format "%.1f" $skew]
+                dict set values $column latency [list $domain $clock] [format "%.1f/%.1f" $low $high]
+            } elseif {[string match result* $line]} {
+                stop "cannot read the result line of $log: $line"
+            }
+        }
+    }
+    set databases [lsort -unique $databases]
+    if {[llength $databases] > 1} {
+        puts "FAIL the runs read different databases: [join $databases {; }]"
+        incr failures
+    }
+
+    # Every domain on every clock that can reach it, and those that a run found beyond them.
+    set rows {}
+    foreach domain {clk_core clk_fast clk_safe clk_cap pclk} {
+        set own [expr {$domain eq "clk_core" ? {clk_fast clk_safe} : $domain}]
+        foreach clock [concat $own scan_clk] {
+            lappend rows [list $domain $clock]
+        }
+    }
+    dict for {column table} $values {
+        if {[dict exists $table skew]} {
+            foreach row [dict keys [dict get $table skew]] {
+                if {$row ni $rows} {
+                    lappend rows $row
+                }
+            }
+        }
+    }
+    set ports {clk_fast clk_safe clk_cap pclk scan_clk}
+
+    # A cell is a figure of its run, or says plainly why there is none.
+    proc cell {column kind key clock} {
+        if {![dict exists $::clocks_of $column]} {
+            return "not run"
+        }
+        if {$clock ni [dict get $::clocks_of $column]} {
+            return "no clock"
+        }
+        if {![dict exists $::values $column $kind $key]} {
+            return "no sinks"
+        }
+        return [dict get $::values $column $kind $key]
+    }
+    proc print_table {title labels kind keys clocks} {
+        set line [format "  %-24s" $title]
+        foreach column $::columns {
+            append line [format " %13s" $column]
+        }
+        puts $line
+        foreach label $labels key $keys clock $clocks {
+            set line [format "  %-24s" $label]
+            foreach column $::columns {
+                append line [format " %13s" [cell $column $kind $key $clock]]
+            }
+            puts $line
+        }
+    }
+    puts "clock_report: table of [llength $columns] runs on [join $databases {, }]"
+    foreach source [lsort -unique $parasitics] {
+        puts "  parasitics at $source"
+    }
+    set labels [lmap row $rows {format "%s (%s)" {*}$row}]
+    set clocks [lmap row $rows {lindex $row 1}]
+    print_table "skew ps, domain (clock)" $labels skew $rows $clocks
+    puts ""
+    print_table "min/max ps, domain" $labels latency $rows $clocks
+    puts ""
+    print_table "min/max ps, clock port" $ports port $ports $ports
+    if {$failures} {
+        puts "clock_report: FAIL, $failures fault(s) in the runs of the table"
+        exit 1
+    }
+    puts "clock_report: table complete"
+    exit
+}
+
 # INPUTS
 # One mode and one corner a session, so that no latency mixes corners.
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/4_cts.odb"}]
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "fast"}]
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
-if {$mode ni {fast mon}} {
-    stop "mode $mode is not fast or mon"
+if {$mode ni {fast mon shift}} {
+    stop "mode $mode is not fast, mon or shift"
 }
 if {$corner ni {SS TT FF}} {
     stop "corner $corner is not SS, TT or FF"
@@ -32,7 +153,10 @@ read_db $database
 # CONSTRAINTS
 # Skew and insertion are properties of the tree, so the OCV derates of the constraints are taken
 # off after the read. Slack keeps them in sign-off.
+# Shift holds test_mode and scan_en as sign-off does. The run-time copy of the sequential library
+# that setup.tcl reads passes the clock through the held clock gates.
 set ::clock_tree_built 1
+set flow_free_test_pins 0
 read_sdc $sdc_file
 unset_timing_derate
 
@@ -66,9 +190,12 @@ foreach line [split $slew_report "\n"] {
 # CLOCK NETWORK
 # From each clock port forward through every cell whose output carries that clock (buffers,
 # inverters, gates, muxes). A register or SRAM clock pin that the clock reaches is a sink.
+# A sink belongs to the domain of the last mux above it: the core mux's joining cell for the core,
+# and the scan mux of each source clock for that clock's own registers, which shift clocks too.
 proc clock_names {pin} {
     return [lmap clock [get_property $pin clocks] {get_name $clock}]
 }
+set domain_muxes {core_join clk_core fast_scan_mux clk_fast safe_scan_mux clk_safe cap_scan_mux clk_cap apb_scan_mux pclk}
 set tree_pins [dict create]
 set sinks [dict create]
 set branch_of [dict create]
@@ -106,8 +233,10 @@ foreach clock [all_clocks] {
                 set next_branch [get_full_name $cell]
             }
             set next_domain $domain
-            if {[string match *core_join.ao221 [get_full_name $cell]]} {
-                set next_domain clk_core
+            foreach {mux mux_domain} $domain_muxes {
+                if {[string match *.$mux.* [get_full_name $cell]]} {
+                    set next_domain $mux_domain
+                }
             }
             set passed 0
             foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
@@ -130,10 +259,12 @@ if {$widest_fanout > 100} {
 }
 
 # MEASURES
-# Latency is the rising arrival at each sink, from the clock port and through the mux.
+# Latency is the rising arrival at each sink, from the clock port and through the mux. Each clock
+# and domain also gets a result line, from which the table of runs is made.
 set skew_limit 80.0
 set insertion_limit 350.0
 set failures 0
+set results {}
 puts "clock_report: $database, mode $mode, corner $corner, parasitics $parasitics"
 puts [format "  %-10s %6s %9s %9s %9s %9s  %s" clock sinks "min ps" "max ps" "skew ps" "slew ps" "worst slew pin"]
 set domain_slew [dict create]
@@ -153,6 +284,7 @@ foreach clock [all_clocks] {
     set pins [dict get $sinks $name]
     if {![llength $pins]} {
         puts [format "  %-10s %6d   (reaches no register in this mode)" $name 0]
+        lappend results "result clock $name 0"
         continue
     }
     set low ""
@@ -172,6 +304,7 @@ foreach clock [all_clocks] {
     set skew [expr {$high - $low}]
     lassign [dict get $domain_slew $name] slew slew_pin
     puts [format "  %-10s %6d %9.1f %9.1f %9.1f %9.1f  %s" $name [llength $pins] $low $high $skew $slew $slew_pin]
+    lappend results [format "result clock %s %d %.2f %.2f" $name [llength $pins] $low $high]
 
     # Sinks by the clock gate above them, so that a skew between gated branches shows.
     set branches [dict create]
@@ -208,6 +341,7 @@ foreach clock [all_clocks] {
         lassign [dict get $domains $domain] count domain_low domain_high
         set domain_skew [expr {$domain_high - $domain_low}]
         puts [format "    domain %-31s %6d %9.1f %9.1f %9.1f" "$domain ($name)" $count $domain_low $domain_high $domain_skew]
+        lappend results [format "result domain %s %s %d %.2f %.2f %.2f" $domain $name $count $domain_low $domain_high $domain_skew]
         if {$domain_skew > $skew_limit} {
             puts [format "FAIL %s %s %s: skew %.1f ps above %.0f ps in domain %s" $mode $corner $name $domain_skew $skew_limit $domain]
             incr failures
@@ -235,6 +369,7 @@ if {$over} {
     incr failures
 }
 
+puts [join $results "\n"]
 if {$failures} {
     puts "clock_report: FAIL, $failures failure(s) in mode $mode at $corner"
     exit 1

@@ -98,9 +98,16 @@ $(BUILD)/7_final.gds: $(STAMPS)/gds
 	$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/7_final.def $@ gusli_cal > $(LOGS)/7_gds.log 2>&1 || { tail -20 $(LOGS)/7_gds.log; false; }
 
 # TIMING VIEWS AND PARASITICS
-views: $(BUILD)/7_final.v $(foreach corner,$(CORNERS),$(VIEWS)/gusli_cal_$(corner).lib)
-$(foreach corner,$(CORNERS),$(VIEWS)/gusli_cal_$(corner).lib): $(VIEWS)/gusli_cal_%.lib: $(STAMPS)/views
-	FLOW_CORNERS=$* $(BACKEND_OPENROAD) flow/views.tcl > $(LOGS)/7_views_$*.log 2>&1 || { tail -20 $(LOGS)/7_views_$*.log; false; }
+# A timing model for each functional mode and corner, each in a session of its own. The fast
+# session of a corner also extracts and writes its SPEF, which the mon session reads.
+MODELS := $(foreach mode,fast mon,$(foreach corner,$(CORNERS),$(VIEWS)/gusli_cal_$(mode)_$(corner).lib))
+SPEFS := $(foreach corner,$(CORNERS),$(VIEWS)/gusli_cal_$(corner).spef)
+views: $(BUILD)/7_final.v $(MODELS) $(SPEFS)
+$(VIEWS)/gusli_cal.lef $(foreach mode,$(MODES),$(VIEWS)/gusli_cal_$(mode).sdc): $(BUILD)/7_final.v ;
+$(VIEWS)/gusli_cal_fast_%.lib $(VIEWS)/gusli_cal_%.spef: $(STAMPS)/views
+	FLOW_MODE=fast FLOW_CORNERS=$* $(BACKEND_OPENROAD) flow/views.tcl > $(LOGS)/7_views_fast_$*.log 2>&1 || { tail -20 $(LOGS)/7_views_fast_$*.log; false; }
+$(VIEWS)/gusli_cal_mon_%.lib: $(VIEWS)/gusli_cal_%.spef $(STAMPS)/views
+	FLOW_MODE=mon FLOW_CORNERS=$* $(BACKEND_OPENROAD) flow/views.tcl > $(LOGS)/7_views_mon_$*.log 2>&1 || { tail -20 $(LOGS)/7_views_mon_$*.log; false; }
 
 # ROUTED LAYOUT PICTURE
 routed-picture: runs/routed.png

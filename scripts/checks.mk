@@ -5,11 +5,11 @@ CHECK_THREADS := $(shell t=$${THREADS:-4}; [ $$t -gt 4 ] && t=4; echo $$t)
 
 FLOORPLAN_DB ?= $(BUILD)/3_1_global.odb
 SCAN_DB ?= $(BUILD)/3_scan.odb
-CLOCK_DB ?= $(BUILD)/7_eco.odb
-VT_DB ?= $(BUILD)/7_eco.odb
-POWER_DB ?= $(BUILD)/7_eco.odb
-SCAN_NETLIST ?= $(BUILD)/6_final.v
-CLOCK_MODES := fast mon
+CLOCK_DB ?= $(BUILD)/7_final.odb
+VT_DB ?= $(BUILD)/7_final.odb
+POWER_DB ?= $(BUILD)/7_final.odb
+SCAN_NETLIST ?= $(BUILD)/7_final.v
+CLOCK_MODES := fast mon shift
 CLOCK_CORNERS := SS FF
 
 RESET_INPUTS := scripts/reset_sim scripts/reset_sim.sv scripts/cell_models.py scripts/netlist_ports.py \
@@ -39,18 +39,22 @@ check-scan: $(SCAN_INPUTS) $(SCAN_NETLIST) $(dir $(SCAN_NETLIST))scan_chains.txt
 	    --build build/checks/scan_sim
 
 # CLOCK TREE
-# Every mode and corner runs, and the target fails if any of them missed.
+# Every mode and corner runs, and the target fails if any of them missed. The table of skew and
+# insertion is made from the logs of these runs.
 check-clocks: scripts/clock_report.tcl scripts/parasitics.tcl $(CLOCK_DB) $(SDC) flow/setup.tcl
 	@mkdir -p build/checks
-	@status=0; \
+	@status=0; runs=; \
 	for mode in $(CLOCK_MODES); do \
 	    for corner in $(CLOCK_CORNERS); do \
 	        log=build/checks/clock_$${mode}_$$corner.log; \
+	        runs="$$runs $$mode $$corner $$log"; \
 	        CHECK_DB=$(CLOCK_DB) FLOW_MODE=$$mode FLOW_CORNER=$$corner THREADS=$(CHECK_THREADS) \
 	            $(CHECK_OPENROAD) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
 	        grep -v 'STA-1212' $$log | grep -E '^(clock_report|FAIL|  |Error)'; \
 	    done; \
 	done; \
+	CLOCK_RUNS="$$runs" $(CHECK_OPENROAD) scripts/clock_report.tcl > build/checks/clock_table.log 2>&1 || status=1; \
+	cat build/checks/clock_table.log; \
 	exit $$status
 
 # THRESHOLD SHARE
@@ -69,3 +73,15 @@ check-selftest: scripts/selftest.sh $(RESET_INPUTS) $(SCAN_INPUTS) scripts/check
 	    scripts/power_report.tcl $(BUILD)/1_synth.v $(FLOORPLAN_DB)
 	THREADS=$(CHECK_THREADS) NETLIST=$(BUILD)/1_synth.v DATABASE=$(FLOORPLAN_DB) SCAN_DB=$(SCAN_DB) \
 	    SCAN_NETLIST=$(SCAN_NETLIST) scripts/selftest.sh
+
+# HAND-OFF VIEWS READ BACK
+# Each view is read once by the tools, with the kit's LEF and Liberty and the SRAM views.
+VIEW_FILES := $(BUILD)/7_final.v $(VIEWS)/gusli_cal.lef \
+	$(foreach mode,fast mon,$(foreach corner,SS TT FF,$(VIEWS)/gusli_cal_$(mode)_$(corner).lib)) \
+	$(foreach corner,SS TT FF,$(VIEWS)/gusli_cal_$(corner).spef) \
+	$(foreach mode,$(MODES),$(VIEWS)/gusli_cal_$(mode).sdc)
+.PHONY: check-views
+check-views: scripts/read_views.tcl flow/setup.tcl $(VIEW_FILES)
+	CHECK_VIEWS=$(VIEWS) CHECK_NETLIST=$(BUILD)/7_final.v THREADS=$(CHECK_THREADS) \
+	    $(CHECK_OPENROAD) scripts/read_views.tcl
+check-selftest: scripts/read_views.tcl

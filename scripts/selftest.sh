@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 NETLIST=${NETLIST:-build/flow/1_synth.v}
 DATABASE=${DATABASE:-build/flow/3_1_global.odb}
 SCAN_DB=${SCAN_DB:-build/flow/3_scan.odb}
-SCAN_NETLIST=${SCAN_NETLIST:-build/flow/6_final.v}
+SCAN_NETLIST=${SCAN_NETLIST:-build/flow/7_final.v}
 WORK=${WORK:-build/checks/selftest}
 OPENROAD="openroad -no_init -no_splash -exit"
 export THREADS=${THREADS:-4}
@@ -163,8 +163,8 @@ expect_failure clock_no_tree "no clock tree in" \
     env CHECK_DB="$DATABASE" FLOW_MODE=fast FLOW_CORNER=SS $OPENROAD scripts/clock_report.tcl
 expect_failure clock_missing_spef "parasitics .* not found" \
     env CHECK_DB="$DATABASE" CHECK_SPEF="$WORK/missing.spef" FLOW_MODE=fast FLOW_CORNER=SS $OPENROAD scripts/clock_report.tcl
-expect_failure clock_mode "mode shift is not fast or mon" \
-    env CHECK_DB="$DATABASE" FLOW_MODE=shift $OPENROAD scripts/clock_report.tcl
+expect_failure clock_mode "mode scan is not fast, mon or shift" \
+    env CHECK_DB="$DATABASE" FLOW_MODE=scan $OPENROAD scripts/clock_report.tcl
 
 # IDLE POWER
 # Activity for another design annotates no pin, and a missing database stops the run.
@@ -193,6 +193,22 @@ expect_failure power_annotation "of the pins annotated|FAIL .*SAIF|Error" \
     env CHECK_DB="$DATABASE" POWER_SAIF="$WORK/foreign.saif" POWER_SCOPE=power_harness/bench/dut/core \
     $OPENROAD scripts/power_report.tcl
 expect_failure power_missing "database .* not found" scripts/idle_power --db "$WORK/missing.odb" --build "$WORK/idle_power"
+
+# VIEW READBACK
+# The views beside the final netlist are copied by link, and the fast SS model is cut short.
+views="$(dirname "$SCAN_NETLIST")/views"
+if [ -f "$SCAN_NETLIST" ] && [ -f "$views/gusli_cal_fast_SS.lib" ]; then
+    mkdir -p "$WORK/views"
+    for view in "$views"/*; do
+        ln -s "$(realpath "$view")" "$WORK/views/$(basename "$view")"
+    done
+    rm "$WORK/views/gusli_cal_fast_SS.lib"
+    head -c 100000 "$views/gusli_cal_fast_SS.lib" > "$WORK/views/gusli_cal_fast_SS.lib"
+    expect_failure views_liberty "FAIL gusli_cal_fast_SS.lib: .*syntax error" \
+        env CHECK_VIEWS="$WORK/views" CHECK_NETLIST="$SCAN_NETLIST" $OPENROAD scripts/read_views.tcl
+else
+    echo "selftest: note no views beside $SCAN_NETLIST, view damage not tried"
+fi
 
 if [ $failures -gt 0 ]; then
     echo "selftest: FAIL, $failures check(s) did not fail as they should"

@@ -45,7 +45,7 @@ where a clock is named.
      - out
      - 1
      - clk_safe
-     - High while the core runs on ``clk_safe``.
+     - High while the core runs on ``clk_safe``. Driven by a single clk_safe flop.
    * - ``clk_cap``
      - in
      - 1
@@ -373,9 +373,15 @@ Clock selection
 After ``rst_n`` the core runs on ``clk_safe``. It moves to ``clk_fast`` once ``clk_fast`` has been
 seen running and neither ``mon_req`` nor CTRL.MON is set, and back to ``clk_safe`` when either is
 set or ``clk_fast`` stops. A switch stops the core clock for a few cycles of each clock (break
-before make). ``mon_ack`` is high while the core runs on ``clk_safe``. A source is taken as
-stopped when the other clock sees no edge of it for 8 cycles of its own. If ``clk_safe`` stops
-while the core runs on it and ``clk_fast`` is running, the core moves to ``clk_fast``.
+before make). A source is taken as stopped when the other clock sees no edge of it for 8 cycles
+of its own. If ``clk_safe`` stops while the core runs on it and ``clk_fast`` is running, the core
+moves to ``clk_fast``.
+
+``mon_ack`` is high while the core runs on ``clk_safe``. It is a single flop on ``clk_safe`` that
+follows the enable of the ``clk_safe`` gate of the core mux one ``clk_safe`` cycle later, so it
+rises one cycle after that gate opens and falls one cycle after it closes. It changes only just
+after a rising edge of ``clk_safe`` and never glitches. While ``clk_safe`` is stopped it holds
+its last value.
 
 Microprogram
 ------------

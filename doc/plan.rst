@@ -113,6 +113,12 @@ cycles from the first read of pass 0 to the last write-back of pass 9 inclusive:
 pass issues its first read in the cycle after the previous pass's last write-back. The prefetch
 before the first read and the done pulse after the last write-back are outside the count.
 
+The 2,650-cycle target is counted from end to end. The FFT starts in the core cycle after its
+capture completes, or at 400 MHz once the previous analysis has finished reading the pair. It is
+done in the cycle of its done pulse, which sets the FFT-done condition (X = 4). The FFT time
+counts both of these cycles and every cycle between them. With four butterflies it is 2,633
+cycles, three more than FFT_CYCLES.
+
 Twiddle and window addresses are known ahead, so both RAMs are read ahead and their words reach
 the four lanes through two register stages, outside the 7-cycle loop.
 
@@ -316,6 +322,33 @@ APB access to one of those RAMs until it completes.
 The sequencer wait logic, the register file, the core side of the APB handshake, the gate-enable
 registers, the mux with its monitors, the frame counter and ``apb_regs`` are never gated. They are
 what runs in the idle state.
+
+The idle state is the sequencer's waiting microword with no capture armed and no FFT or analysis
+running. In it every root gate is closed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - In the idle state
+   * - lane 0 to lane 3
+     - closed
+   * - fft_control
+     - closed, and open only for an APB access to the twiddle or window RAM
+   * - analysis
+     - closed
+   * - sequencer datapath
+     - closed, and open only for an APB access to one of its RAMs, until the ungated wait logic
+       ends the wait
+   * - FIFO read
+     - closed
+   * - FIFO write
+     - closed, since no capture is armed (the frame counter keeps counting on clk_cap)
+
+Register accesses over APB open no gate. The gates close within a few cycles of the last
+activity, long before the sequencer has been seen waiting from outside, so no root gate passes an
+edge while the engine idles. The clock sources and the ungated logic above are what remains of the
+idle power.
 
 Every other domain has its own static scan mux, selected by ``test_mode``: clk_cap, pclk, and the
 clk_fast and clk_safe sides of the core mux (their synchronizers and monitors). In shift every
@@ -603,6 +636,121 @@ The clk_safe and scan_clk paths into the core have the same structure. The cells
 to the root gates are SLVT, and the trunk runs on M6 and M7. Skew is at most 80 ps in every
 domain, and the short gated branches near the root are padded to the lanes' length.
 
+Idle power
+----------
+
+The idle target compares standard cells only. ``scripts/idle_power`` runs ``workload`` on the
+netlist of the routed database, takes the toggles of every net in the busy window
+(``busy_start_ns`` to ``busy_end_ns``) and in the idle window (``idle_start_ns`` to
+``idle_end_ns``), and reports both windows with OpenSTA on the extracted parasitics, leakage
+included. The idle power must be at most 14% of the busy power at SS and at TT. SS at 100 C is
+the kit's only hot corner, and leakage there is about eight times that at TT, so the thermal
+budget of the package is decided at SS.
+
+With every root gate closed, what remains is the leakage of every cell, the core clock from the
+ports to the root gates, the ungated branch of the core clock with its 849 never-gated sinks
+spread over the die, and the clk_cap and pclk domains. The script prints the idle power at SS by
+threshold flavour and by these sources, and each unit's logic is one source.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+After the timing ECO, ``flow/recover.tcl`` moves data cells that have setup slack to spare to a
+higher threshold: SLVT to RVT, or to LVT where RVT is too slow, and LVT to RVT. The three flavours
+of an ASAP7 cell have the same size, pins and M1 obstructions in the kit's LEF and differ only in
+the threshold implant, so a swap needs no placement or routing and the ECO stage's SPEF stays
+valid. A cell with a pin on a clock net keeps its master (tree buffers and dummy loads, clock
+gates, the muxes and the port buffers), and so does a dont_touch cell, so skew and insertion
+delay stay as built. A register may move, since its clock pin capacitance changes by about 3%.
+
+The step runs one session per mode. Fast is the binding mode and makes the swaps, in rounds from
+cells with 400 ps to spare down to 8 ps. After each round every swap of that round on a path below
+the margin, or on a net that now breaks a slew or capacitance limit, is taken back, until no path
+is below it. Mon and then shift take back any swapped cell on a path that they find below the
+margin. The step fails if setup or hold ends below its margin, or if slew or capacitance
+violations are added.
+
+- Setup must keep 12 ps at SS. On R4 the sign-off command's timing was 2.1 ps below the flow's
+  (25.7 against 27.8 ps), so about 10 ps remain at sign-off.
+- Hold must keep 5 ps, or its value before the step where that was lower. Sign-off's hold on R4
+  was 4.1 ps below the flow's. Slower data cells can only add hold slack.
+
+.. list-table:: Recovery on the R4 ECO database
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Leakage, idle window, SS / TT (mW)
+     - 0.935 / 0.121
+     - 0.319 / 0.040
+   * - Idle power, SS (mW)
+     - 2.781 of 15.712
+     - 2.114 of 14.269
+   * - Idle power as a share of full load, SS / TT
+     - 17.70% / 13.04%
+     - 14.82% / 12.90%
+   * - Setup WNS at SS, fast / mon / shift (ps)
+     - +27.8 / +445.5 / +877.2
+     - +12.0 / +419.5 / +850.7
+   * - Hold WNS at FF, fast / mon / shift (ps)
+     - +8.2 / +8.2 / +7.9
+     - +9.4 / +9.4 / +9.4
+   * - Core skew and insertion from clk_fast, SS (ps)
+     - 77.3, 300.3
+     - 77.2, 300.3
+   * - SLVT share of 69,559 cells
+     - 16.82%
+     - 1.30%
+
+Fast moved 43,172 cells from LVT to RVT, 10,369 from SLVT to RVT and 422 from SLVT to LVT. Mon
+and shift took none back. Of the 907 SLVT cells left, 607 are in the clock network.
+
+What remains at SS
+~~~~~~~~~~~~~~~~~~
+
+After recovery the idle power at SS is 2.114 mW against a limit of 1.998 mW. Leakage is down to
+0.319 mW, and the largest sources are dynamic:
+
+.. list-table:: Idle power at SS after recovery, largest sources
+   :header-rows: 1
+
+   * - Source
+     - Dynamic (mW)
+     - Leakage (mW)
+   * - Ungated branch of the core clock, 90 cells
+     - 0.851
+     - 0.017
+   * - Never-gated registers of the register file
+     - 0.308
+     - 0.006
+   * - Core-side synchronizers of the four capture units
+     - 0.150
+     - 0.007
+   * - clk_cap logic
+     - 0.112
+     - 0.011
+   * - Sequencer wait logic
+     - 0.102
+     - 0.003
+   * - APB core side, clock control and stepper
+     - 0.164
+     - 0.002
+   * - Gated core tree (behind the root gates), 480 cells
+     - 0
+     - 0.096
+   * - FFT lanes, left on LVT and SLVT by timing
+     - 0
+     - 0.118
+
+The ungated branch is 40% of the idle power. Its 51 leaf buffers are BUFx12f in SLVT, with
+about 17 sinks each spread over the die, and their own internal power is larger than the power of
+the wires and clock pins that they drive. Most of the never-gated registers' power is internal
+power at the clock pin, since their data rarely changes. A saving in the ungated branch appears in
+both windows, so it must be 0.135 mW, about 16% of that branch, to meet the target. The gated
+tree leaks 0.096 mW in idle because its buffers are SLVT, and a change of its threshold would
+change skew and insertion delay. Both belong to the clock tree stage, not to recovery.
+
 Verification
 ------------
 
@@ -612,6 +760,29 @@ inputs and expected results into ``tests/cases/``. The self-checking testbench d
 the interface note gives them and compares results, trims, RF words and alarm with the model. The
 assertion that no two gate enables of the core mux are high together is checked in every run.
 
+Every run also checks that ``mon_ack`` changes only within 1 ns after a rising edge of clk_safe.
+The window holds the clk_safe insertion delay, clock to output and the output buffer of a netlist
+with delays, and it ends before the falling edge of clk_safe. The ``clock_switch`` and
+``fast_loss`` runs also check how many changes were judged.
+
+The FFT time is measured at the ports in ``workload``. After the sweep the testbench runs a
+short program that captures once and issues a STEP right after it finds capture done and another
+right after it finds FFT done. The two finds lag the FFT's start and done cycles equally, so the
+FFT time as defined under FFT is the number of core cycles between the two ``rf_update`` strobes
+plus one. The run fails above 2,650 and prints ``FIGURE fft_cycles N``. It also prints FFT_CYCLES
+as ``FIGURE fft_register_cycles N``. The equal lag was confirmed once on the RTL with a probe on
+the start and done of ``fft_control``, which gave the same 2,633 cycles.
+
+The idle clock gates need a white-box check, because a gate that stays open changes no port.
+The main testbench works from the ports alone. ``tb/gusli_cal_probes.sv`` adds a probe to the kit
+cell of every root gate, and a build of the testbench with that file runs ``workload`` with the
+probes in the coverage and mutant runs. The probes count rising edges of each gated clock of the
+table under Root clock gates between ``idle_start_ns`` and ``idle_end_ns``, and the run fails if
+any of the nine gates passes one edge or cannot be found by its instance name. The probes find
+the gates in the RTL and in the flattened netlists of the mutant runs. Gate-level simulation
+turns the cells into expressions, so the probe build is not run there. Without the probes the
+testbench prints a note in place of this check.
+
 .. list-table::
    :header-rows: 1
 
@@ -619,8 +790,8 @@ assertion that no two gate enables of the core mux are high together is checked 
      - Covers
    * - ``workload``
      - Sustained sweep with a new tone bin and phase code in every step, results read over APB
-       while the sequencer rewrites them, an idle window in the waiting state. Prints
-       ``FIGURE fft_cycles N`` and gives the activity for power.
+       while the sequencer rewrites them, an idle window in the waiting state with every root
+       gate closed. Prints the FFT time and gives the activity for power.
    * - ``clock_switch``
      - FAST to MON and back during a measurement, by ``mon_req`` and by CTRL.MON, results equal
        to the model.

@@ -37,6 +37,14 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
 
+# WHITE-BOX BENCH
+# The workload again, with probes bound to the kit's clock gate cells, which count edges of every
+# root gate in the idle window. The main bench stays on the ports.
+[[extra_bench]]
+top = "gusli_cal_tb"
+files = ["tb/clock_source.sv", "tb/apb_driver.sv", "tb/rf_loopback.sv", "tb/rf_monitor.sv", "tb/gusli_cal_tb.sv", "tb/gusli_cal_probes.sv"]
+plusargs = ["+test=workload"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

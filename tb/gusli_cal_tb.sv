@@ -1,5 +1,14 @@
 `timescale 1ns/1ps
 
+// WHITE-BOX PROBE COUNTS
+// Filled only where tb/gusli_cal_probes.sv is compiled in, whose binds place probes inside the
+// design. This bench itself works from the ports alone.
+package bench_probes;
+  bit    bound = 1'b0;                  // probes placed
+  bit    gate_counting = 1'b0;
+  int    gate_edges [string];           // gated clock rises while counting, by cell instance
+endpackage
+
 module gusli_cal_tb;
 
   // REGISTER MAP
@@ -786,6 +795,110 @@ module gusli_cal_tb;
     $display("FIGURE busy_end_ns %0d", $time);
   end
 
+  // IDLE CLOCK GATES
+  // White-box check on the gate probes. Every root gate must stay closed in the idle window. The
+  // window opens only after the wait has stood through two STATUS reads, long after the last
+  // gate closed, so no edge is allowed at its start.
+  localparam int IdleEdgesAllowed = 0;
+  localparam string IdleClosedGates [9] = '{
+    "lane0_clock_gate", "lane1_clock_gate", "lane2_clock_gate", "lane3_clock_gate",
+    "fft_clock_gate", "analysis_clock_gate", "sequencer_clock_gate", "fifo_read_clock_gate",
+    "fifo_write_clock_gate"};
+
+  function automatic bit name_contains(input string text, input string part);
+    for (int index = 0; index + part.len() <= text.len(); index++)
+      if (text.substr(index, index + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic check_idle_gates();
+    int    probe_count [9];
+    int    edges [9];
+    string line;
+    if (!bench_probes::bound) begin
+      $display("note: no gate probes in this build, idle clock gates not checked");
+      return;
+    end
+
+    line = "";
+    foreach (IdleClosedGates[gate]) begin
+      probe_count[gate] = 0;
+      edges[gate] = 0;
+      foreach (bench_probes::gate_edges[name])
+        if (name_contains(name, IdleClosedGates[gate])) begin
+          probe_count[gate]++;
+          edges[gate] = bench_probes::gate_edges[name];
+        end
+      if (probe_count[gate] != 1)
+        fail($sformatf("%0d gate probes match %s, expected 1", probe_count[gate],
+                       IdleClosedGates[gate]));
+      else if (edges[gate] > IdleEdgesAllowed)
+        fail($sformatf("%s passed %0d edges in the idle window", IdleClosedGates[gate],
+                       edges[gate]));
+      line = {line, $sformatf(" %s %0d", IdleClosedGates[gate], edges[gate])};
+    end
+    $display("gated clock edges in the idle window:%s", line);
+  endtask
+
+  // FFT TIME
+  // Two STEP words mark the FFT at rf_update, one after the sequencer finds capture done and one
+  // after it finds FFT done. The two finds lag their events equally, so the strobes lie as many
+  // core cycles apart as the FFT's start and done cycles. The count includes both of them.
+  localparam int FftCycleLimit = 2650;
+  localparam int TimingEntry = 224;
+  localparam int TimingLimits = 248;
+
+  int core_cycle_count = 0;
+  int update_cycles [$];
+
+  always @(posedge clk_fast) core_cycle_count++;
+  always @(posedge rf_update) update_cycles.push_back(core_cycle_count);
+
+  // Words 1 to 6 clear condition flags left set by the program before, since events are kept
+  // until found.
+  task automatic measure_fft_time(output int cycles);
+    logic [63:0] program_words [0:13];
+    for (int word = 0; word < 3; word++)
+      write_limit(TimingLimits + word, {8'(16 * word + 5), 9'(40 + 3 * word), 15'd0});
+    program_words[0]  = microword(OpStep,    CondNone,     1, 0, 0, TimingLimits);
+    program_words[1]  = microword(OpNop,     CondFft,      2);
+    program_words[2]  = microword(OpNop,     CondNone,     3);
+    program_words[3]  = microword(OpNop,     CondAnalysis, 4);
+    program_words[4]  = microword(OpNop,     CondNone,     5);
+    program_words[5]  = microword(OpNop,     CondCapture,  6);
+    program_words[6]  = microword(OpNop,     CondNone,     7);
+    program_words[7]  = microword(OpCapture, CondNone,     8);
+    program_words[8]  = microword(OpNop,     CondCapture,  8);
+    program_words[9]  = microword(OpStep,    CondNone,     10, 0, 0, TimingLimits + 1);
+    program_words[10] = microword(OpNop,     CondFft,      10);
+    program_words[11] = microword(OpStep,    CondNone,     12, 0, 0, TimingLimits + 2);
+    program_words[12] = microword(OpNop,     CondAnalysis, 12);
+    program_words[13] = microword(OpHalt,    CondNone,     0);
+    for (int word = 0; word < 14; word++) begin
+      program_words[word][7:0] = program_words[word][7:0] + 8'(TimingEntry);
+      write_microword(TimingEntry + word, program_words[word]);
+    end
+    u_monitor.set_expected(3, 0);
+    for (int word = 0; word < 3; word++)
+      u_monitor.expected_update[word] = limits_shadow[TimingLimits + word];
+
+    update_cycles.delete();
+    start_program(32'(TimingEntry) << 8);
+    wait_halted(60000);
+    if (mon_ack !== 1'b0)
+      fail("core left clk_fast during the FFT time run");
+    if (update_cycles.size() != 3) begin
+      fail($sformatf("%0d rf_update strobes in the FFT time run, expected 3", update_cycles.size()));
+      cycles = 0;
+    end
+    else
+      cycles = update_cycles[2] - update_cycles[1] + 1;
+    if (cycles > FftCycleLimit)
+      fail($sformatf("FFT took %0d core cycles from start to done, limit %0d", cycles,
+                     FftCycleLimit));
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     logic [63:0] earlier;
@@ -794,6 +907,7 @@ module gusli_cal_tb;
     logic [31:0] data;
     logic [7:0]  idle_pc;
     int          probe;
+    int          fft_time;
 
     power_up();
     load_case(case_name("workload"));
@@ -819,11 +933,14 @@ module gusli_cal_tb;
       wait_start_wait(300000, idle_pc);
       stop_exponent_watch(int'(params[6]));
       $display("FIGURE idle_start_ns %0d", $time);
+      bench_probes::gate_counting = 1'b1;
       #21000;
+      bench_probes::gate_counting = 1'b0;
       $display("FIGURE idle_end_ns %0d", $time);
       read_status(status);
       if (status[StatusHalted] || status[6:4] != 3'b000 || status[23:16] != idle_pc)
         fail($sformatf("sequencer left its wait during the idle stretch (STATUS 0x%08h)", status));
+      check_idle_gates();
     end
     else begin
       wait_halted(300000);
@@ -831,7 +948,7 @@ module gusli_cal_tb;
     end
 
     apb_read(AddrFftCycles, data);
-    $display("FIGURE fft_cycles %0d", data[15:0]);
+    $display("FIGURE fft_register_cycles %0d", data[15:0]);
     if (data[15:0] != case_fft_cycles[0][15:0])
       $display("note: FFT_CYCLES %0d, model %0d", data[15:0], case_fft_cycles[0][15:0]);
 
@@ -855,6 +972,9 @@ module gusli_cal_tb;
       wait_halted(20000);
     end
     check_case_end();
+
+    measure_fft_time(fft_time);
+    $display("FIGURE fft_cycles %0d", fft_time);
   endtask
 
   // CLOCK SWITCH
@@ -907,12 +1027,35 @@ module gusli_cal_tb;
     end
   end
 
+  // MON_ACK TIMING
+  // mon_ack is a clk_safe flop, so it may change only just after a rising edge of clk_safe. The
+  // 1 ns window holds the clk_safe insertion delay (350 ps at most), clock to output and the
+  // output buffer of a netlist with delays, and it closes before the falling edge 1.25 ns after
+  // the rise, so a change on that edge or on clk_fast timing fails.
+  localparam realtime MonAckWindowNs = 1.0;
+  int mon_ack_moves = 0;
+
+  always @(posedge mon_ack or negedge mon_ack)
+    if (outputs_armed) begin
+      mon_ack_moves++;
+      if (safe_rise_time < 0.0 || $realtime - safe_rise_time > MonAckWindowNs)
+        fail($sformatf("mon_ack moved to %b at %0.3f ns, %0.3f ns after the last clk_safe rise",
+                       mon_ack, $realtime, $realtime - safe_rise_time));
+    end
+
+  task automatic expect_mon_ack_moves(input int least);
+    $display("mon_ack changes judged against clk_safe: %0d", mon_ack_moves);
+    if (mon_ack_moves < least)
+      fail($sformatf("only %0d mon_ack changes judged, expected %0d or more", mon_ack_moves, least));
+  endtask
+
   task automatic test_clock_switch();
     power_up();
     load_case(case_name("workload"));
     load_case_rams();
     mon_ack_rises = 0;
     mon_ack_falls = 0;
+    mon_ack_moves = 0;
     u_monitor.restart();
     start_program(params[1]);
 
@@ -983,6 +1126,7 @@ module gusli_cal_tb;
     if (moves_on_safe < 24 || moves_on_fast < 24)
       fail("too few RF output moves judged across the switches");
     check_equal("rf_update steps of the STEP loop", rf_update_count, 1);
+    expect_mon_ack_moves(54);
   endtask
 
   // LOSS OF CLK_FAST
@@ -1000,6 +1144,7 @@ module gusli_cal_tb;
   task automatic test_fast_loss();
     logic [31:0] status;
     power_up();
+    mon_ack_moves = 0;
     load_case(case_name("short"));
     load_case_rams();
 
@@ -1055,6 +1200,7 @@ module gusli_cal_tb;
     wait_core_clock(1'b1, 2000);
     mon_req = 1'b0;
     wait_core_clock(1'b0, 2000);
+    expect_mon_ack_moves(8);
   endtask
 
   // RESETS ALONE

@@ -644,8 +644,8 @@ netlist of the routed database, takes the toggles of every net in the busy windo
 (``busy_start_ns`` to ``busy_end_ns``) and in the idle window (``idle_start_ns`` to
 ``idle_end_ns``), and reports both windows with OpenSTA on the extracted parasitics, leakage
 included. The idle power must be at most 14% of the busy power at SS and at TT. SS at 100 C is
-the kit's only hot corner, and leakage there is about eight times that at TT, so the thermal
-budget of the package is decided at SS.
+the kit's only hot corner, where leakage is about eight times that at TT, and the thermal budget
+of the package is decided there.
 
 With every root gate closed, what remains is the leakage of every cell, the core clock from the
 ports to the root gates, the ungated branch of the core clock with its 849 never-gated sinks
@@ -660,8 +660,8 @@ higher threshold: SLVT to RVT, or to LVT where RVT is too slow, and LVT to RVT. 
 of an ASAP7 cell have the same size, pins and M1 obstructions in the kit's LEF and differ only in
 the threshold implant, so a swap needs no placement or routing and the ECO stage's SPEF stays
 valid. A cell with a pin on a clock net keeps its master (tree buffers and dummy loads, clock
-gates, the muxes and the port buffers), and so does a dont_touch cell, so skew and insertion
-delay stay as built. A register may move, since its clock pin capacitance changes by about 3%.
+gates, the muxes and the port buffers), which keeps skew and insertion delay as built, and so
+does a dont_touch cell. A register may move, since its clock pin capacitance changes by about 3%.
 
 The step runs one session per mode. Fast is the binding mode and makes the swaps, in rounds from
 cells with 400 ps to spare down to 8 ps. After each round every swap of that round on a path below
@@ -671,7 +671,7 @@ margin. The step fails if setup or hold ends below its margin, or if slew or cap
 violations are added.
 
 - Setup must keep 12 ps at SS. On R4 the sign-off command's timing was 2.1 ps below the flow's
-  (25.7 against 27.8 ps), so about 10 ps remain at sign-off.
+  (25.7 against 27.8 ps), which leaves about 10 ps there.
 - Hold must keep 5 ps, or its value before the step where that was lower. Sign-off's hold on R4
   was 4.1 ps below the flow's. Slower data cells can only add hold slack.
 
@@ -704,7 +704,9 @@ violations are added.
      - 1.30%
 
 Fast moved 43,172 cells from LVT to RVT, 10,369 from SLVT to RVT and 422 from SLVT to LVT. Mon
-and shift took none back. Of the 907 SLVT cells left, 607 are in the clock network.
+and shift took none back. Of the 907 SLVT cells left, 607 are in the clock network. On the
+recovered database the sign-off command's slack check gave +12.0 ps of setup and +9.4 ps of
+hold, and its electrical and clock checks passed.
 
 What remains at SS
 ~~~~~~~~~~~~~~~~~~
@@ -743,11 +745,11 @@ After recovery the idle power at SS is 2.114 mW against a limit of 1.998 mW. Lea
      - 0
      - 0.118
 
-The ungated branch is 40% of the idle power. Its 51 leaf buffers are BUFx12f in SLVT, with
+The ungated branch is about 40% of the idle power. Its 51 leaf buffers are BUFx12f in SLVT, with
 about 17 sinks each spread over the die, and their own internal power is larger than the power of
 the wires and clock pins that they drive. Most of the never-gated registers' power is internal
-power at the clock pin, since their data rarely changes. A saving in the ungated branch appears in
-both windows, so it must be 0.135 mW, about 16% of that branch, to meet the target. The gated
+power at the clock pin, since their data rarely changes. Because a saving in the ungated branch
+appears in both windows, it must reach 0.135 mW, about 16% of that branch, to meet the target. The gated
 tree leaks 0.096 mW in idle because its buffers are SLVT, and a change of its threshold would
 change skew and insertion delay. Both belong to the clock tree stage, not to recovery.
 

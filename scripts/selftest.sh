@@ -167,7 +167,8 @@ expect_failure clock_mode "mode scan is not fast, mon or shift" \
     env CHECK_DB="$DATABASE" FLOW_MODE=scan $OPENROAD scripts/clock_report.tcl
 
 # IDLE POWER
-# Activity for another design annotates no pin, and a missing database stops the run.
+# Activity for another design annotates no pin, a breakdown is refused at a corner that the report
+# does not load, and a missing database stops the run.
 cat > "$WORK/foreign.saif" <<'EOF'
 (SAIFILE
 (SAIFVERSION "2.0")
@@ -192,6 +193,9 @@ EOF
 expect_failure power_annotation "of the pins annotated|FAIL .*SAIF|Error" \
     env CHECK_DB="$DATABASE" POWER_SAIF="$WORK/foreign.saif" POWER_SCOPE=power_harness/bench/dut/core \
     $OPENROAD scripts/power_report.tcl
+expect_failure power_breakdown_corner "no corner FF for the breakdown" \
+    env CHECK_DB="$DATABASE" POWER_SAIF="$WORK/foreign.saif" POWER_SCOPE=power_harness/bench/dut/core \
+    POWER_BREAKDOWN=FF $OPENROAD scripts/power_report.tcl
 expect_failure power_missing "database .* not found" scripts/idle_power --db "$WORK/missing.odb" --build "$WORK/idle_power"
 
 # VIEW READBACK

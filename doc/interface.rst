@@ -156,6 +156,13 @@ The RF outputs change only in the core cycle in which their strobe is high and h
 otherwise. ``rf_nco_freq``, ``rf_phase_code``, ``rf_trim_addr`` and ``rf_trim_data`` are 0 after
 reset, and every strobe and ``alarm`` are low from reset flops, before any microword has run.
 
+A strobe is high for one core cycle, which is one ``clk_fast`` period (1.11 ns) in FAST and one
+``clk_safe`` period (2.5 ns) in MON. If a clock switch starts while a strobe is high, the core
+clock pauses for the break-before-make gap, and the strobe stays high until the next core edge.
+Such a strobe is wider than either period but never wider than 15 ns, which the testbench checks
+on every strobe. The RF control must therefore take each strobe by its rising edge, synchronized
+into its own clock, and must not rely on its width.
+
 Capture interface
 -----------------
 

@@ -563,15 +563,70 @@ The cell area assumes about 47,000 placed cells, of which about 8,000 are scan f
 The 134 west pins fit in the 64 um centre band at a pitch of 0.48 um (ten M4 tracks), so none
 needs to sit beside a bank row.
 
-Power grid:
+Power grid
+----------
 
-- M1 and M2 rails along the cell rows.
-- M5 and M6 straps, the M5 straps crossing the M4 supply pins of the macros.
-- An M8 and M9 mesh, fed at the M9 pins.
-- Signals are routed on M1 to M7.
+The grid runs from M1 to M9 and is fed only at the block's M9 supply pins.
 
-The static IR limit is 2.5% of each rail, 17.5 mV at 0.7 V. The SRAMs draw
-19 x 1.5 + 2 x 2.5 = 33.5 mW at 900 MHz in the IR analysis.
+.. list-table:: Power grid as laid out
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width, spacing (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps over rows and SRAMs, crossing the SRAMs' M4 supply bars
+     - 0.216, 0.072
+     - 5.4
+   * - M6
+     - horizontal straps
+     - 0.288, 0.096
+     - 5.4
+   * - M7
+     - vertical straps
+     - 0.544, 0.544
+     - 10.8
+   * - M8, M9
+     - mesh, M9 pins along the whole height
+     - 1.6, 1.6
+     - 21.6
+
+- The M6 to M7 and M8 to M9 via arrays use cut pitches of 0.078 and 0.114 um, since pdngen's
+  default arrays break the deck's cut spacing.
+- The SRAMs are joined by their own macro grid, M4 to M5 only, with a 1 um halo.
+- The chip grid lands on each M9 pin at the block's strap pitch, so the IR analysis feeds each
+  rail at 63 points, one every 21.6 um along each of its nine M9 pins.
+
+The static IR limit is 2.5% of each rail, 17.5 mV at 0.7 V, measured from the M9 pins. The
+analysis takes the SRAM power from the kit's SRAM model with the workload's activity, which gives
+about 2.55 mW for a macro accessed in every cycle, above the estimates of 1.5 mW for a 256x32 and
+2.5 mW for a 256x64 or 128x64 macro.
+
+The first routed run dropped 3.7%, most of it in the M5 to M6 vias and along the M6 and M7
+straps. The M5 straps were widened to two tracks (0.216 um) and the M7 pitch halved to 10.8 um,
+which took the drop to 2.12% on VDD and 1.82% on VSS with the kit's SRAM power (run record of R4
+with the corrected SRAM power).
+
+Clock tree as laid out
+----------------------
+
+- Every clock port has a BUFx12f buffer at the pin. The core mux (an AO221) and the root gates
+  sit at the free point nearest the die centre, and ``core_trunk`` (BUFx16f) drives the root
+  gates and the ungated branch.
+- Below each root gate and on each domain the tree builder makes one tree of SLVT BUFx12f
+  buffers, with clusters of at most 20 sinks within 25 um. Its dummy loads are not taken as
+  leaves.
+- Each SRAM clock pin gets its own leaf buffer, hung on the parent of the nearest leaf of its own
+  tree, so that it is clocked with the registers around it.
+- Short branches are padded at their tap to the longest branch of their root.
+- Clock nets are routed on M4 to M7, and their wires are estimated at M5's resistance during the
+  tree and placement repair. The trunk is not forced onto M6 and M7, since M4 to M7 meets the skew
+  and insertion targets.
 
 Timing budgets
 --------------

@@ -822,6 +822,17 @@ The window holds the clk_safe insertion delay, clock to output and the output bu
 with delays, and it ends before the falling edge of clk_safe. The ``clock_switch`` and
 ``fast_loss`` runs also check how many changes were judged.
 
+Break before make is timed at the RF outputs in ``clock_switch``. Two STEP words that branch to
+each other pulse rf_update in every microword while the core is switched 48 times, and every
+output change must fall on a rising edge of clk_fast or clk_safe. The new side opens its gate no
+earlier than the fourth edge of its own clock after the old enable falls, behind two synchronizer
+flops and its enable flop. The core clock therefore stops for more than three cycles of the new
+clock (7.5 ns to clk_safe, 3.33 ns to clk_fast), and for at most four. An output change on one
+clock that follows a change on the other must lie more than three cycles of the new clock later.
+It may lie at most four cycles of the new clock and two clk_safe cycles later, because two edges
+of every four-cycle microword move no output. At least 20 stops in each direction must be judged.
+A change on coincident edges of the two clocks leaves the next stop unjudged.
+
 The FFT time is measured at the ports in ``workload``. After the sweep the testbench runs a
 short program that captures once and issues a STEP right after it finds capture done and another
 right after it finds FFT done. The two finds lag the FFT's start and done cycles equally, so the
@@ -851,7 +862,7 @@ testbench prints a note in place of this check.
        gate closed. Prints the FFT time and gives the activity for power.
    * - ``clock_switch``
      - FAST to MON and back during a measurement, by ``mon_req`` and by CTRL.MON, results equal
-       to the model.
+       to the model. The stop of the core clock in 24 switch pairs at random phases.
    * - ``fast_loss``
      - clk_fast stopped low and then high during a capture: switch to MON, ``mon_ack``, repeated
        capture, mask release after clk_fast returns.

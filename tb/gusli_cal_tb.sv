@@ -1027,6 +1027,57 @@ module gusli_cal_tb;
     end
   end
 
+  // CORE CLOCK STOP AT A SWITCH
+  // A move on one clock after a move on the other spans the core clock stop of more than three
+  // and at most four new-clock cycles, plus up to two core cycles of a microword without a move.
+  localparam realtime SafePeriodNs = 2.5;
+  bit      stop_armed = 1'b0;
+  int      stop_last_clock = 0;         // 0 unknown, 1 clk_fast, 2 clk_safe
+  realtime stop_last_move = 0.0;
+  int      stops [1:2];                 // judged spans, by new clock
+  realtime stop_least [1:2];
+  realtime stop_most [1:2];
+
+  always @(rf_update or rf_nco_freq or rf_phase_code or rf_trim_we or rf_trim_addr or
+           rf_trim_data or alarm) begin
+    realtime moved;
+    realtime span;
+    realtime new_period;
+    realtime longest;
+    bit      on_fast;
+    bit      on_safe;
+    int      clock;
+    moved = $realtime;
+    #0.001;
+    if (stop_armed && moved != stop_last_move) begin
+      on_fast = fast_rise_time == moved;
+      on_safe = safe_rise_time == moved;
+      clock = on_safe ? 2 : 1;
+      if (!on_fast && !on_safe)
+        fail($sformatf("RF output moved at %0.3f ns off every clk_fast and clk_safe edge", moved));
+      if (on_fast == on_safe) begin
+        stop_last_clock = 0;
+      end
+      else begin
+        if (stop_last_clock == 3 - clock) begin
+          span = moved - stop_last_move;
+          new_period = on_safe ? SafePeriodNs : fast_period_ps / 1000.0;
+          longest = 4.0 * new_period + 2.0 * SafePeriodNs + 0.01;
+          if (span <= 3.0 * new_period || span > longest)
+            fail($sformatf("core clock stopped %0.3f ns before the %s edge at %0.3f ns, expected over %0.3f ns, at most %0.3f ns",
+                           span, on_safe ? "clk_safe" : "clk_fast", moved, 3.0 * new_period, longest));
+          if (stops[clock] == 0 || span < stop_least[clock])
+            stop_least[clock] = span;
+          if (stops[clock] == 0 || span > stop_most[clock])
+            stop_most[clock] = span;
+          stops[clock]++;
+        end
+        stop_last_clock = clock;
+      end
+      stop_last_move = moved;
+    end
+  end
+
   // MON_ACK TIMING
   // mon_ack is a clk_safe flop, so it may change only just after a rising edge of clk_safe. The
   // 1 ns window holds the clk_safe insertion delay (350 ps at most), clock to output and the
@@ -1094,9 +1145,9 @@ module gusli_cal_tb;
     check_equal("mon_ack falls", mon_ack_falls, 3);
 
     // RF strobes across many switches
-    // Two STEP words that branch to each other move rf_update at every other core edge, so the
-    // output edge check judges the core clock in the cycles around each change of mon_ack. The
-    // pauses are random, so the two clocks meet at a new phase in every switch.
+    // Two STEP words that branch to each other pulse rf_update in every microword, so the output
+    // checks judge the core clock in the cycles around each switch. The pauses are random, so the
+    // two clocks meet at a new phase in every switch.
     write_microword(200, microword(OpStep, CondNone, 201, 0, 0, 0));
     write_microword(201, microword(OpStep, CondNone, 200, 0, 0, 0));
     u_monitor.set_expected(1, 0);
@@ -1104,6 +1155,10 @@ module gusli_cal_tb;
     moves_on_safe = 0;
     moves_on_fast = 0;
     start_program(32'h0000_C800);
+    #100;
+    stops = '{0, 0};
+    stop_last_clock = 0;
+    stop_armed = 1'b1;
     for (int index = 0; index < 24; index++) begin
       #($urandom_range(20000, 60000) / 1000.0);
       if (index % 2 == 0)
@@ -1119,6 +1174,11 @@ module gusli_cal_tb;
       wait_core_clock(1'b0, 3000);
     end
     #100;
+    stop_armed = 1'b0;
+    $display("core clock stops judged: %0d to clk_safe (%0.3f to %0.3f ns), %0d to clk_fast (%0.3f to %0.3f ns)",
+             stops[2], stop_least[2], stop_most[2], stops[1], stop_least[1], stop_most[1]);
+    if (stops[2] < 20 || stops[1] < 20)
+      fail("too few core clock stops judged across the switches");
     pulse_ctrl(CtrlHalt);
     wait_halted(2000);
     $display("RF output moves judged across 24 switch pairs: %0d on clk_safe, %0d on clk_fast",

@@ -72,6 +72,17 @@ parasitics and the sign-off command's own timing.
      - 0
      - 0
      - 69,559 cells, 9,295.9 um2, 58.1%
+   * - R5
+     - 221b9d2
+     - clean checkout, ``make signoff``: routed, ECO, leakage recovery, GDS, views, SIGNOFF PASS
+     - +12.0
+     - 0
+     - +12.8 (every mode, FF)
+     - 0
+     - 0
+     - 69,797 cells, 9,309.8 um2, 58.2%
 
 Records: ``p1_first_placement.rst``, ``r1_first_route.rst``, ``r2_second_route.rst``,
-``r3_third_route.rst``, ``r4_fourth_route.rst``.
+``r3_third_route.rst``, ``r4_fourth_route.rst``, ``r4_ir_corrected_limits.rst``,
+``r5_clean_rebuild.rst``. ``r5_signoff.txt`` holds the verdict lines of R5's sign-off run and the
+summary lines of the project's checks.

@@ -83,10 +83,17 @@ leak 0.09 mW: they are SLVT and were kept, so that skew and insertion stay as bu
 Sign-off
 --------
 
-The whole sign-off run of the development build (``signoff run signoff/gusli_cal.toml -j 4``)
-passed 28 checks and failed only ``record``, whose figures had moved since R4 (power 64.4 mW
-against 98.7 mW, since the SRAM estimates are no longer added, and one new figure). The run of
-``make signoff`` records them.
+``make signoff`` in the clean checkout ended::
+
+    SIGNOFF PASS gusli_cal: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock was not compared there, since the clone has no lock folder beside it, and ``record``
+wrote the run's figures to ``runs/signoff.csv`` (``--record``). The whole run of the development
+build in the working checkout (``signoff run signoff/gusli_cal.toml -j 4``) passed the lock and
+the same 27 checks, and failed only ``record``, whose figures had moved since R4 (power 64.4 mW
+against 98.7 mW, since the SRAM estimates are no longer added, and one new figure). The two runs
+gave the same figures to the last digit. ``r5_signoff.txt`` holds the verdict lines and the
+summary lines of the project's checks.
 
 .. list-table:: Main figures of R5
    :header-rows: 1

@@ -12,9 +12,10 @@ ASAP7 at 900 MHz at the slow corner, with 21 SRAMs, closed in three modes (`fast
 ![Routed layout of gusli_cal, run R5](runs/routed.png)
 
 **Status: not signed off.** Run R5 was rebuilt from a clean checkout with `make signoff` at
-commit 221b9d2 (record `runs/r5_clean_rebuild.rst`). SIGNOFF_VERDICT_LINE The
-project's own checks pass except idle power at SS, which is 14.36% of full load against 14% and
-stands in `signoff/pending`.
+commit 221b9d2 (record `runs/r5_clean_rebuild.rst`). The sign-off command gave SIGNOFF PASS for
+gusli_cal, with 27 checks passed and every mode and corner met. The project's own checks pass
+except idle power at SS, which is 14.36% of full load against 14% and stands in
+`signoff/pending`, so the block is not signed off.
 
 ## Targets and results
 
@@ -41,7 +42,7 @@ that involve the SRAMs rest on their typical-only views and are estimates.
 | Scan shift through all 8 chains | every chain flushes | pass, 992 to 999 flops a chain | yes |
 | Four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | yes |
 | Hand-off views read back | every view | 14 of 14 | yes |
-| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | CI_LINE | |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 6 of 6 steps pass in 16 minutes at 4 threads, commit fcabaa2 | yes |
 
 Skew and insertion delay per domain and clock port, from `make check-clocks` on R5 (ps; "no
 sinks" where that clock reaches no register of the domain in that mode):

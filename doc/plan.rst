@@ -624,6 +624,12 @@ Clock tree as laid out
 - Each SRAM clock pin gets its own leaf buffer, hung on the parent of the nearest leaf of its own
   tree, so that it is clocked with the registers around it.
 - Short branches are padded at their tap to the longest branch of their root.
+- After the timing ECO, every tree buffer of the core clock below ``core_trunk`` moves to its LVT
+  twin (same footprint and wires). The LVT BUFx12f has about a quarter less internal energy and
+  far less leakage, which matters for the ungated branch that toggles in every idle cycle and for
+  the gated tree that leaks while its gates are closed. The trunk, the root gates and the free
+  tap keep SLVT, so every branch changes at the same depth. It adds about 23 ps of insertion and
+  4 ps of core skew (trial on R5's database).
 - Clock nets are routed on M4 to M7, and their wires are estimated at M5's resistance during the
   tree and placement repair. The trunk is not forced onto M6 and M7, since M4 to M7 meets the skew
   and insertion targets.

@@ -6,7 +6,7 @@ VIEWS := $(BUILD)/views
 CORNERS := SS TT FF
 CLOCK_REPORTS := $(foreach mode,fast mon,$(foreach corner,ss ff,$(BUILD)/reports/cts_$(mode)_$(corner)_clocks.txt))
 
-.PHONY: scan cts route eco recover final gds views routed-picture
+.PHONY: scan cts route eco clock-vt recover final gds views routed-picture
 
 # STAMPS
 $(STAMPS)/scan: $(BUILD)/3_place.odb flow/setup.tcl flow/scan.tcl $(SDC) FORCE
@@ -19,7 +19,9 @@ $(STAMPS)/route: $(BUILD)/4_cts.odb flow/setup.tcl flow/route.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
 $(STAMPS)/eco: $(BUILD)/5_route.odb flow/setup.tcl flow/eco.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
-$(STAMPS)/recover: $(BUILD)/6_eco.odb flow/setup.tcl flow/eco.tcl flow/recover.tcl $(SDC) FORCE
+$(STAMPS)/clock_vt: $(BUILD)/6_eco.odb flow/setup.tcl flow/clock_vt.tcl FORCE
+	$(call update_stamp,$(TOOLS))
+$(STAMPS)/recover: $(BUILD)/6_clock.odb flow/setup.tcl flow/eco.tcl flow/recover.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
 $(STAMPS)/final: $(BUILD)/7_final.odb flow/setup.tcl flow/finish.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
@@ -68,10 +70,20 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco
 	$(call eco_round,mon,6_1_eco,6_2_eco)
 	$(call eco_round,fast,6_2_eco,6_eco)
 
+# CORE CLOCK TREE ON LVT
+# Every tree buffer below the core trunk moves from SLVT to its LVT twin, which has about a
+# quarter less internal energy and far less leakage. The ungated branch toggles in every idle
+# cycle, and the gated tree leaks while its gates are closed. The trunk, the root gates and the
+# free-running tap keep SLVT, so every branch changes at the same depth.
+clock-vt: $(BUILD)/6_clock.odb
+$(BUILD)/6_clock.odb: $(STAMPS)/clock_vt
+	CLOCK_VT_INPUT=6_eco CLOCK_VT_OUTPUT=6_clock $(BACKEND_OPENROAD) flow/clock_vt.tcl \
+	    > $(LOGS)/6_clock.log 2>&1 || { tail -20 $(LOGS)/6_clock.log; false; }
+
 # LEAKAGE RECOVERY AND FINAL DATABASE
 # Cells with setup slack to spare in fast mode move to a higher threshold, and mon and then shift
 # mode take back any swap on a path that they need. A threshold swap keeps the footprint and the
-# wiring, so the ECO database's parasitics serve every session.
+# wiring, so the ECO database's parasitics serve every session, and the clock tree's swap too.
 define recover_round
 	FLOW_MODE=$(1) RECOVER_INPUT=$(2) RECOVER_OUTPUT=$(3) RECOVER_SPEF=$(BUILD)/6_eco.spef \
 	    $(BACKEND_OPENROAD) flow/recover.tcl > $(LOGS)/$(3).log 2>&1 || { tail -20 $(LOGS)/$(3).log; false; }
@@ -81,7 +93,7 @@ $(BUILD)/7_final.def: $(BUILD)/7_final.odb ;
 $(BUILD)/7_final.odb: $(STAMPS)/recover
 	FLOW_STEP=extract ECO_INPUT=6_eco ECO_OUTPUT=6_eco $(BACKEND_OPENROAD) flow/eco.tcl \
 	    > $(LOGS)/6_eco_extract.log 2>&1 || { tail -20 $(LOGS)/6_eco_extract.log; false; }
-	$(call recover_round,fast,6_eco,7_1_final)
+	$(call recover_round,fast,6_clock,7_1_final)
 	$(call recover_round,mon,7_1_final,7_2_final)
 	$(call recover_round,shift,7_2_final,7_final)
 

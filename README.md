@@ -9,31 +9,32 @@ control and raises an alarm on a failed step. The block is one flat level, `gusl
 ASAP7 at 900 MHz at the slow corner, with 21 SRAMs, closed in three modes (`fast`, `mon`,
 `shift`) on one routed database.
 
-![Routed layout of gusli_cal, run R5](runs/routed.png)
+![Routed layout of gusli_cal, run R6](runs/routed.png)
 
-**Status: not signed off.** Run R5 was rebuilt from a clean checkout with `make signoff` at
-commit 221b9d2 (record `runs/r5_clean_rebuild.rst`). The sign-off command gave SIGNOFF PASS for
-gusli_cal, with 27 checks passed and every mode and corner met. The project's own checks pass
-except idle power at SS, which is 14.36% of full load against 14% and stands in
-`signoff/pending`, so the block is not signed off.
+**Status: signed off at commit 6ada528 (run R6).** One `make signoff` gave SIGNOFF PASS for
+gusli_cal, with every mode and corner met, and every one of the project's own checks passed
+(`runs/r6_signoff.txt`, record `runs/r6_clock_lvt.rst`). R6 was built in the clean checkout of
+R5 (`runs/r5_clean_rebuild.rst`), where `make signoff` redid the stages from the clock swap on and
+found the earlier ones current by their content. `signoff/pending` is empty. Release 1.0 has not
+been made (see Release).
 
 ## Targets and results
 
-Every figure is from R5 at commit 221b9d2 unless the row says otherwise. Timing and power figures
+Every figure is from R6 at commit 6ada528 unless the row says otherwise. Timing and power figures
 that involve the SRAMs rest on their typical-only views and are estimates.
 
-| Target | Limit | R5 | Met |
+| Target | Limit | R6 | Met |
 |---|---|---|---|
 | FFT of four channels, start to done seen | at most 2,650 core cycles | 2,633 (`FIGURE fft_cycles`, bench workload) | yes |
 | Setup, SS, fast / mon / shift | slack at least 0 | +12.0 / +422.3 / +4,496.9 ps | yes |
-| Hold, FF, every mode | slack at least 0 | +12.8 ps | yes |
-| Skew per domain, SS | at most 80 ps | core 62.9 (fast, mon, shift), clk_cap 22.4, clk_safe 3.9, pclk 2.5, clk_fast 1.1 ps | yes |
-| Insertion delay from each clock port, SS | at most 350 ps | clk_fast 294.7, clk_safe 293.0 (mon), scan_clk 302.0 (shift), clk_cap 175.7, pclk 102.2 ps | yes |
-| Clock slew at register clock pins (sign-off) | at most 60 ps | 38.2 ps | yes |
-| Idle standard-cell power | at most 14% of full load at SS and TT | 14.36% at SS, 12.50% at TT | no (SS) |
-| Power, workload at TT | none | 64.4 mW | |
-| Static IR drop per rail, from the M9 pins | at most 2.5% | 2.15% VDD, 2.03% VSS | yes |
-| SLVT share | at most 25% of cells | 1.28% of 69,797 cells | yes |
+| Hold, FF, fast and mon / shift | slack at least 0 | +11.1 / +10.6 ps | yes |
+| Skew per domain, SS | at most 80 ps | core 67.0 (fast, mon, shift), clk_cap 22.4, clk_safe 3.9, pclk 2.5, clk_fast 1.1 ps | yes |
+| Insertion delay from each clock port, SS | at most 350 ps | clk_fast 317.6, clk_safe 315.9 (mon), scan_clk 324.9 (shift), clk_cap 175.7, pclk 102.2 ps | yes |
+| Clock slew at register clock pins (sign-off) | at most 60 ps | 38.8 ps | yes |
+| Idle standard-cell power | at most 14% of full load at SS and TT | 13.52% at SS, 12.06% at TT | yes |
+| Power, workload at TT | none | 63.6 mW | |
+| Static IR drop per rail, from the M9 pins | at most 2.5% | 2.03% VDD, 1.86% VSS | yes |
+| SLVT share | at most 25% of cells | 0.69% of 69,797 cells | yes |
 | Outline | at most 30,500 um2, 1.3:1, 53% at start | 198.5 x 153.1 um, 30,389 um2; 58.2% of the core routed | yes |
 | Signal routing | M1 to M7 | M2 to M7 (M1 pin access only) | yes |
 | DRC, LVS, routing | no violation | pass | yes |
@@ -44,12 +45,12 @@ that involve the SRAMs rest on their typical-only views and are estimates.
 | Hand-off views read back | every view | 14 of 14 | yes |
 | CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 6 of 6 steps pass in 16 minutes at 4 threads, commit fcabaa2 | yes |
 
-Skew and insertion delay per domain and clock port, from `make check-clocks` on R5 (ps; "no
+Skew and insertion delay per domain and clock port, from `make check-clocks` on R6 (ps; "no
 sinks" where that clock reaches no register of the domain in that mode):
 
 | Skew, domain (clock) | fast SS | fast FF | mon SS | mon FF | shift SS | shift FF |
 |---|---|---|---|---|---|---|
-| core (clk_fast, clk_safe or scan_clk) | 62.9 | 57.2 | 62.9 | 57.2 | 62.9 | 57.2 |
+| core (clk_fast, clk_safe or scan_clk) | 67.0 | 58.9 | 67.0 | 58.9 | 67.0 | 58.9 |
 | clk_fast side | 1.1 | 1.0 | 1.1 | 1.0 | 1.1 | 1.0 |
 | clk_safe side | 3.9 | 3.5 | 3.9 | 3.5 | 3.9 | 3.5 |
 | clk_cap | 22.4 | 17.7 | 22.4 | 17.7 | 22.4 | 17.7 |
@@ -57,37 +58,36 @@ sinks" where that clock reaches no register of the domain in that mode):
 
 | Insertion min/max, port | fast SS | fast FF | mon SS | mon FF | shift SS | shift FF |
 |---|---|---|---|---|---|---|
-| clk_fast | 86.2/294.7 | 53.1/205.3 | 86.2/87.2 | 53.1/54.1 | no clock | no clock |
-| clk_safe | 90.3/94.2 | 55.3/58.9 | 90.3/293.0 | 55.3/203.8 | no clock | no clock |
+| clk_fast | 86.2/317.6 | 53.1/212.6 | 86.2/87.2 | 53.1/54.1 | no clock | no clock |
+| clk_safe | 90.3/94.2 | 55.3/58.9 | 90.3/315.9 | 55.3/211.1 | no clock | no clock |
 | clk_cap | 153.4/175.7 | 93.7/111.4 | 153.4/175.7 | 93.7/111.4 | no clock | no clock |
 | pclk | 99.7/102.2 | 58.9/61.6 | 99.7/102.2 | 58.9/61.6 | no clock | no clock |
-| scan_clk | no sinks | no sinks | no sinks | no sinks | 91.1/302.0 | 55.5/212.4 |
+| scan_clk | no sinks | no sinks | no sinks | no sinks | 91.1/324.9 | 55.5/219.7 |
 
 In shift every domain runs on scan_clk, and its rows above give each domain's own skew there.
 
 ### Idle power
 
 The idle and full-load windows are those of the workload test (busy 48,243 to 61,396 ns, idle
-73,845 to 94,845 ns). `scripts/idle_power` on R5:
+73,845 to 94,845 ns). `scripts/idle_power` on R6:
 
 | Corner | Busy (mW) | Idle (mW) | Idle share |
 |---|---|---|---|
-| TT | 17.314 | 2.164 | 12.50% |
-| SS | 14.189 | 2.037 | 14.36% |
+| TT | 16.522 | 1.993 | 12.06% |
+| SS | 13.291 | 1.797 | 13.52% |
 
 | Idle at SS, by source | mW |
 |---|---|
-| Core clock, ungated branches on clk_fast (85 tree cells, 849 sinks) | 0.811 |
-| Register file registers | 0.305 |
-| Capture units, core side | 0.156 |
-| FFT lanes, leakage | 0.119 |
+| Core clock, ungated branches on clk_fast (85 tree cells, 849 sinks) | 0.644 |
+| Register file registers | 0.308 |
+| Capture units, core side | 0.157 |
 | clk_cap logic and tree | 0.148 |
+| FFT lanes, leakage | 0.121 |
 | Sequencer wait logic | 0.106 |
-| Tree behind the closed root gates, leakage | 0.094 |
-| APB, clock control, stepper and the rest | 0.298 |
+| APB, clock control, stepper and the rest | 0.313 |
 
-Leakage recovery took the leakage at SS from 1.077 to 0.314 mW (R4's idle share at SS was
-17.70%). The rest is mostly the clock of logic that is never gated.
+Two steps took the share at SS from 17.70% (R4) to 13.52%: leakage recovery moves data cells with
+slack to higher thresholds, and the core clock tree below the trunk moves to LVT ahead of it.
 
 ## Size at first synthesis
 
@@ -116,24 +116,19 @@ single clk_safe flop, since the old two-domain AND could glitch into a receiver'
 
 ## Release
 
-Release 1.0 has not been made. `signoff run --release` was not run, because the idle power at SS
-is still open and a release allows nothing open. The hand-off views of R5 are complete and read
-back (`make check-views`), and doc/integration.rst describes them.
-
-What R5 signs off, by the sign-off command and the project's own checks: function (bench on RTL
-and gate level, coverage, mutants, equivalence), crossings, timing in fast, mon and shift at SS,
-TT and FF, clocks, electrical rules, the power grid and static drop, DRC, LVS and routing, scan
-shift through all chains, the four-state reset and the floorplan targets.
+Release 1.0 has not been made: `signoff run --release` was not run on R6, and no [[fault]] entries
+plant damage for the project's own checks yet. What R6 signs off, by the sign-off command and the
+project's own checks: function (bench on RTL and gate level, coverage, mutants, equivalence),
+crossings, timing in fast, mon and shift at SS, TT and FF, clocks, electrical rules, the power
+grid and static drop, DRC, LVS and routing, idle power, scan shift through all chains, the
+four-state reset, the floorplan targets and the read-back of every hand-off view
+(`doc/integration.rst`).
 
 Still open:
 
-- Idle power at SS is 14.36% of full load against 14% (12.50% at TT). Two steps have been taken:
-  the root gates are checked closed in the idle window by the bench, and leakage recovery cut
-  the leakage at SS by 71%. The rest is mostly the clock of the never-gated logic (register file,
-  sequencer wait logic, capture units' core side), whose ungated clock branch alone draws
-  0.81 mW. The next attempt is a cheaper ungated branch (smaller or lower-leakage tree buffers)
-  or clock gates on the register file's enable registers.
-- The release run and [[fault]] entries for the project's own checks.
+- The release run and its verdict.
+- At a release the extra white-box bench does not count, and the main bench alone catches 96.7%
+  and 95.0% of the mutants (above the 85% and 70% bars).
 
 ## Closed and open
 

@@ -769,50 +769,59 @@ and shift took none back. Of the 907 SLVT cells left, 607 are in the clock netwo
 recovered database the sign-off command's slack check gave +12.0 ps of setup and +9.4 ps of
 hold, and its electrical and clock checks passed.
 
-What remains at SS
-~~~~~~~~~~~~~~~~~~
+Idle power of the signed-off layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After recovery the idle power at SS is 2.114 mW against a limit of 1.998 mW. Leakage is down to
-0.319 mW, and the largest sources are dynamic:
+Recovery alone left the idle power at SS at 14.4% on R5, and the largest part was the ungated
+branch of the core clock, whose SLVT BUFx12f buffers toggle in every idle cycle. The core tree
+below the trunk therefore moves to LVT ahead of recovery (Clock tree as laid out). On R6:
 
-.. list-table:: Idle power at SS after recovery, largest sources
+.. list-table:: Idle power of R6 (workload windows)
+   :header-rows: 1
+
+   * - Corner
+     - Busy (mW)
+     - Idle (mW)
+     - Idle share
+   * - TT
+     - 16.522
+     - 1.993
+     - 12.06%
+   * - SS
+     - 13.291
+     - 1.797
+     - 13.52%
+
+.. list-table:: Idle power of R6 at SS, largest sources
    :header-rows: 1
 
    * - Source
      - Dynamic (mW)
      - Leakage (mW)
-   * - Ungated branch of the core clock, 90 cells
-     - 0.851
-     - 0.017
+   * - Ungated branch of the core clock, 85 cells
+     - 0.640
+     - 0.004
    * - Never-gated registers of the register file
-     - 0.308
-     - 0.006
-   * - Core-side synchronizers of the four capture units
+     - 0.304
+     - 0.004
+   * - Core sides of the four capture units
      - 0.150
      - 0.007
-   * - clk_cap logic
-     - 0.112
-     - 0.011
+   * - clk_cap logic and tree
+     - 0.114
+     - 0.033
    * - Sequencer wait logic
      - 0.102
      - 0.003
    * - APB core side, clock control and stepper
-     - 0.164
+     - 0.165
      - 0.002
-   * - Gated core tree (behind the root gates), 480 cells
-     - 0
-     - 0.096
    * - FFT lanes, left on LVT and SLVT by timing
      - 0
-     - 0.118
-
-The ungated branch is about 40% of the idle power. Its 51 leaf buffers are BUFx12f in SLVT, with
-about 17 sinks each spread over the die, and their own internal power is larger than the power of
-the wires and clock pins that they drive. Most of the never-gated registers' power is internal
-power at the clock pin, since their data rarely changes. Because a saving in the ungated branch
-appears in both windows, it must reach 0.135 mW, about 16% of that branch, to meet the target. The gated
-tree leaks 0.096 mW in idle because its buffers are SLVT, and a change of its threshold would
-change skew and insertion delay. Both belong to the clock tree stage, not to recovery.
+     - 0.121
+   * - Gated core tree (behind the root gates), 471 cells
+     - 0
+     - 0.016
 
 Verification
 ------------

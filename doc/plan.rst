@@ -694,8 +694,9 @@ The butterfly pipeline is split to 850 ps a stage.
      - 322, about 325 against 350
 
 The clk_safe and scan_clk paths into the core have the same structure. The cells from the ports
-to the root gates are SLVT, and the trunk runs on M6 and M7. Skew is at most 80 ps in every
-domain, and the short gated branches near the root are padded to the lanes' length.
+to the root gates are SLVT. Skew is at most 80 ps in every domain, and the short gated branches
+near the root are padded to the lanes' length. The signed-off layout (R6) has 317.6 ps of
+insertion from clk_fast and 324.9 ps from scan_clk in shift, with the core tree on LVT.
 
 Idle power
 ----------

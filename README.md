@@ -43,7 +43,7 @@ that involve the SRAMs rest on their typical-only views and are estimates.
 | Scan shift through all 8 chains | every chain flushes | pass, 992 to 999 flops a chain | yes |
 | Four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | yes |
 | Hand-off views read back | every view | 14 of 14 | yes |
-| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 6 of 6 steps pass in 16 minutes at 4 threads, commit fcabaa2 | yes |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 6 of 6 steps pass in 17 minutes at 4 threads, commit da5827e | yes |
 
 Skew and insertion delay per domain and clock port, from `make check-clocks` on R6 (ps; "no
 sinks" where that clock reaches no register of the domain in that mode):

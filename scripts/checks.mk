@@ -84,4 +84,4 @@ VIEW_FILES := $(BUILD)/7_final.v $(VIEWS)/gusli_cal.lef \
 check-views: scripts/read_views.tcl flow/setup.tcl $(VIEW_FILES)
 	CHECK_VIEWS=$(VIEWS) CHECK_NETLIST=$(BUILD)/7_final.v THREADS=$(CHECK_THREADS) \
 	    $(CHECK_OPENROAD) scripts/read_views.tcl
-check-selftest: scripts/read_views.tcl
+check-selftest: scripts/read_views.tcl tests/faults/short_scan_chain.py

@@ -122,28 +122,8 @@ fi
 # so the chain is two flops shorter than its list.
 scan_list="$(dirname "$SCAN_NETLIST")/scan_chains.txt"
 if [ -f "$SCAN_NETLIST" ] && [ -f "$scan_list" ]; then
-    if python3 - "$SCAN_NETLIST" "$scan_list" "$WORK/scan_short.v" <<'EOF'
-import re
-import sys
-netlist, chain_list, damaged = sys.argv[1:]
-rows = [line.split() for line in open(chain_list).read().splitlines()[1:]]
-chain = [row for row in rows if row[0] == "3"]
-start = next(index for index in range(100, len(chain) - 2)
-             if all(row[3].startswith("SDFH") and row[4] == chain[index][4] for row in chain[index:index + 3]))
-text = open(netlist).read()
-
-def instance(name):
-    name = name.replace("\\", "")
-    match = re.search(rf"^\s*\w+\s+\\?{re.escape(name)}\s*\((.*?)\);", text, re.S | re.M)
-    if not match:
-        sys.exit(f"instance {name} not found")
-    return match
-
-first, last = instance(chain[start][2]), instance(chain[start + 2][2])
-source = re.search(r"\.SI\(([^()]*)\)", first.group(1)).group(1)
-body = re.sub(r"\.SI\([^()]*\)", lambda match: f".SI({source})", last.group(1))
-open(damaged, "w").write(text[:last.start(1)] + body + text[last.end(1):])
-EOF
+    if python3 tests/faults/short_scan_chain.py "$SCAN_NETLIST" "$scan_list" "$WORK/scan_short.v" \
+        > "$WORK/scan_short.log" 2>&1
     then
         expect_failure scan_sim_chain "chain 3: walking 1 on scan_out\[3\] after [0-9]+ cycles" \
             scripts/scan_sim --netlist "$WORK/scan_short.v" --chains "$scan_list" --build "$WORK/scan_sim"

@@ -129,3 +129,46 @@ reason = "lock-up latches where a scan chain passes from one clock tree to anoth
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "the APB address is a byte address of 32-bit registers; its two low bits are ignored"
+
+# FAULTS
+# The project's own checks, each run on a copy of the project and its build with one planted
+# fault. The scripts and the patch under tests/faults say 'deliberate test bug' in their first
+# lines. The same damage, with more, is in the self-test (make check-selftest).
+[[fault]]
+name = "reset_phase_code"
+patch = "tests/faults/rf_phase_no_reset.patch"
+command = "scripts/reset_sim --rtl --build build/checks/fault_reset"
+says = "rf_phase_code is unknown at the end"
+release = true
+
+[[fault]]
+name = "floorplan_bank_orientation"
+build = "env FAULT_DB=build/flow/3_1_global.odb openroad -no_init -no_splash -exit tests/faults/bank_orientation.tcl"
+command = "env CHECK_DB=build/flow/3_1_global.odb CHECK_SCAN=0 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "is R0, not MX or R180"
+needs = ["build/flow/3_1_global.odb"]
+release = true
+
+[[fault]]
+name = "scan_chain_short"
+build = "python3 tests/faults/short_scan_chain.py build/flow/7_final.v build/flow/scan_chains.txt build/flow/7_final.v"
+command = "scripts/scan_sim --netlist build/flow/7_final.v --chains build/flow/scan_chains.txt --build build/checks/fault_scan"
+says = "walking 1 on scan_out[3] after"
+needs = ["build/flow/7_final.v", "build/flow/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "vt_all_slvt"
+build = "env FAULT_DB=build/flow/7_final.odb openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
+command = "env CHECK_DB=build/flow/7_final.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl"
+says = "is above 25%"
+needs = ["build/flow/7_final.odb"]
+release = true
+
+[[fault]]
+name = "view_missing_pin"
+build = "python3 tests/faults/rename_pin.py build/flow/views/gusli_cal_mon_SS.lib mon_ack mon_ack_damaged"
+command = "env CHECK_VIEWS=build/flow/views CHECK_NETLIST=build/flow/7_final.v openroad -no_init -no_splash -exit scripts/read_views.tcl"
+says = "FAIL gusli_cal_mon_SS.lib: "
+needs = ["build/flow/7_final.v", "build/flow/views/gusli_cal.lef", "build/flow/views/gusli_cal_fast_SS.lib", "build/flow/views/gusli_cal_fast_TT.lib", "build/flow/views/gusli_cal_fast_FF.lib", "build/flow/views/gusli_cal_mon_SS.lib", "build/flow/views/gusli_cal_mon_TT.lib", "build/flow/views/gusli_cal_mon_FF.lib", "build/flow/views/gusli_cal_SS.spef", "build/flow/views/gusli_cal_TT.spef", "build/flow/views/gusli_cal_FF.spef", "build/flow/views/gusli_cal_fast.sdc", "build/flow/views/gusli_cal_mon.sdc", "build/flow/views/gusli_cal_shift.sdc"]
+release = true

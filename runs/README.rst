@@ -90,8 +90,18 @@ parasitics and the sign-off command's own timing.
      - 0
      - 0
      - 69,797 cells, 9,309.8 um2, 58.2%
+   * - R7
+     - 99f4b54
+     - fresh clone, empty build folder, one ``make signoff``: synthesis to GDS and views, SIGNOFF PASS (28, lock included) and every own check
+     - +12.0
+     - 0
+     - +10.6 (shift, FF)
+     - 0
+     - 0
+     - 69,797 cells, 9,309.8 um2, 58.2%
 
 Records: ``p1_first_placement.rst``, ``r1_first_route.rst``, ``r2_second_route.rst``,
 ``r3_third_route.rst``, ``r4_fourth_route.rst``, ``r4_ir_corrected_limits.rst``,
-``r5_clean_rebuild.rst``, ``r6_clock_lvt.rst``. ``r5_signoff.txt`` and ``r6_signoff.txt`` hold the
-verdict lines of those sign-off runs and the summary lines of the project's checks.
+``r5_clean_rebuild.rst``, ``r6_clock_lvt.rst``, ``r7_clean_checkout.rst``. ``r5_signoff.txt``,
+``r6_signoff.txt`` and ``r7_signoff.txt`` hold the verdict lines of those sign-off runs and the
+summary lines of the project's checks.

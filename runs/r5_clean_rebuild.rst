@@ -102,8 +102,8 @@ summary lines of the project's checks.
      - R4
      - R5
    * - Setup, SS, fast / mon / shift (ps)
-     - +27.8 / +445.5 / +4,515.6
-     - +12.0 / +422.3 / +4,496.9
+     - +27.8 / +445.5 / +4,515.6 (shift: worst register endpoint)
+     - +12.0 / +422.2 / +818.3
    * - Hold, FF, every mode (ps)
      - +7.9
      - +12.8
@@ -128,3 +128,6 @@ the flow's shift constraints. The sign-off command's figure for R4 was +4,515.6 
 the one compared here.
 
 What is open after R5: idle power at SS (14.36%). Not run: the release run.
+
+The shift setup figure is that of the worst path (``apb_presetn`` to ``apb_pslverr``). This
+record first gave +4,496.9 ps, the worst register endpoint; it was corrected after R7.

@@ -68,8 +68,8 @@ swap, recovery, final, GDS, views, the sign-off command and the project's checks
      - 0.094
      - 0.016
    * - Setup at SS, fast / mon / shift (ps)
-     - +12.0 / +422.3 / +4,496.9
-     - +12.0 / +422.3 / +4,496.9
+     - +12.0 / +422.2 / +818.3
+     - +12.0 / +422.2 / +818.3
    * - Hold, worst at FF (ps)
      - +12.8
      - +10.6 (shift)
@@ -92,3 +92,6 @@ swap, recovery, final, GDS, views, the sign-off command and the project's checks
 The margins that are now smallest are core skew (67.0 of 80 ps) and insertion from scan_clk in
 shift (324.9 of 350 ps). ``r6_signoff.txt`` holds the verdict lines and the summary lines of the
 project's checks. Not run: the release run.
+
+The shift setup figure is that of the worst path (``apb_presetn`` to ``apb_pslverr``). This
+record first gave +4,496.9 ps, the worst register endpoint; it was corrected after R7.

@@ -1,0 +1,71 @@
+R7: one ``make signoff`` from an empty build folder
+====================================================
+
+R5 and R6 were built in a checkout whose build folder already held earlier stages, and
+``make signoff`` there redid only the stages whose input hashes had changed. R7 is the run that
+the closure asks for: a fresh clone of commit 99f4b54, its ``build/`` a link to a new, empty folder,
+and one ``make signoff`` at 8 threads. The clone sat beside the lock folder, so the lock check ran
+too. Nothing was resumed, edited or rerun by hand.
+
+What ran, in order, with the time at which each stage's log was closed (UTC, 26 December)::
+
+    01:10  make signoff started
+    01:11  1_synth (Yosys)            01:12  2_floorplan, 2_pdn
+    01:18  3_place, 3_scan            01:24  4_cts (fast, then mon and shift repair)
+    02:04  5_route                    02:34  6_eco (shift, mon, fast rounds)
+    02:34  6_clock                    02:43  7_final (leakage recovery in fast, mon, shift)
+    02:44  7_final.gds, finish        02:50  views (fast and mon at SS, TT, FF), routed picture
+    03:19  signoff run, -j 8, --record
+    03:46  make signoff-checks (3_1_global built for the floorplan check), exit status 0
+
+Synthesis to GDS and views took 100 minutes, the sign-off command 28 and the project's checks 27;
+the whole target 155 min 45 s.
+
+Result::
+
+    SIGNOFF PASS gusli_cal: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    idle_power: PASS, 12.06% at TT, 13.52% at SS
+    read_views: PASS, 14 views read back
+    signoff-checks: PASS
+
+Every figure equals R6's to the last digit, and so does the routed picture: the ``runs/signoff.csv``
+that this run recorded and ``runs/routed.png`` that it drew are byte for byte the committed ones.
+The flow repeats exactly at a fixed thread count.
+
+.. list-table:: Main figures of R7 (sign-off command unless noted)
+   :header-rows: 1
+
+   * - Figure
+     - R7
+   * - Setup slack at SS, fast / mon / shift (ps)
+     - +12.0 / +422.2 / +818.3
+   * - Hold slack, worst (ps)
+     - +10.6 (shift, FF); +11.1 fast and mon at FF
+   * - Core skew, SS; insertion from clk_fast / scan_clk (ps, ``make check-clocks``)
+     - 67.0; 317.6 / 324.9
+   * - Static drop, VDD / VSS
+     - 2.03% / 1.86%
+   * - Power, workload at TT
+     - 63.6 mW
+   * - Idle share at SS / TT (``make check-power``)
+     - 13.52% / 12.06%
+   * - SLVT share (``make check-vt``)
+     - 0.69% of 69,797 cells
+   * - Die, utilization
+     - 198.5 x 153.1 um, 30,389 um2; 58.2% of the core
+   * - Coverage, lines / branches
+     - 99.3% / 98.5%
+   * - Mutants, 30 / 20 control
+     - 100% / 100%
+   * - FFT, start to done seen
+     - 2,633 cycles
+   * - Scan (``make check-scan``)
+     - 8 chains, 992 to 999 flops, all flush
+
+The shift figure is that of the worst path, which runs from the reset input ``apb_presetn`` to
+the output ``apb_pslverr`` under the port budgets of shift (4.0 ns in, 4.5 ns out of 10 ns). The
+R5 and R6 records first gave +4,496.9 ps there, which is the worst register endpoint
+(``apb.acknowledge_synchronizer.meta``); their shift figure is corrected to +818.3 ps.
+
+``r7_signoff.txt`` holds the verdict lines and the summary lines of the project's checks. Not run
+in R7: the release run, which followed on the same build (``r7_release.txt``, if present).

@@ -9,24 +9,24 @@ control and raises an alarm on a failed step. The block is one flat level, `gusl
 ASAP7 at 900 MHz at the slow corner, with 21 SRAMs, closed in three modes (`fast`, `mon`,
 `shift`) on one routed database.
 
-![Routed layout of gusli_cal, run R6](runs/routed.png)
+![Routed layout of gusli_cal, run R7](runs/routed.png)
 
-**Status: signed off at commit 6ada528 (run R6).** One `make signoff` gave SIGNOFF PASS for
-gusli_cal, with every mode and corner met, and every one of the project's own checks passed
-(`runs/r6_signoff.txt`, record `runs/r6_clock_lvt.rst`). R6 was built in the clean checkout of
-R5 (`runs/r5_clean_rebuild.rst`), where `make signoff` redid the stages from the clock swap on and
-found the earlier ones current by their content. `signoff/pending` is empty. Release 1.0 has not
-been made (see Release).
+**Status: signed off at commit 99f4b54 (run R7).** A fresh clone of 99f4b54, with `build/` a link
+to an empty folder, ran one `make signoff` from synthesis to GDS and views, then the whole sign-off
+command and every one of the project's own checks: SIGNOFF PASS for gusli_cal (28 checks, the lock
+included), every mode and corner met, and every own check passed (`runs/r7_signoff.txt`, record
+`runs/r7_clean_checkout.rst`), in 156 minutes at 8 threads. Its figures and picture equal R6's to
+the last digit. `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure is from R6 at commit 6ada528 unless the row says otherwise. Timing and power figures
+Every figure is from R7 at commit 99f4b54 unless the row says otherwise. Timing and power figures
 that involve the SRAMs rest on their typical-only views and are estimates.
 
-| Target | Limit | R6 | Met |
+| Target | Limit | R7 | Met |
 |---|---|---|---|
 | FFT of four channels, start to done seen | at most 2,650 core cycles | 2,633 (`FIGURE fft_cycles`, bench workload) | yes |
-| Setup, SS, fast / mon / shift | slack at least 0 | +12.0 / +422.3 / +4,496.9 ps | yes |
+| Setup, SS, fast / mon / shift | slack at least 0 | +12.0 / +422.2 / +818.3 ps | yes |
 | Hold, FF, fast and mon / shift | slack at least 0 | +11.1 / +10.6 ps | yes |
 | Skew per domain, SS | at most 80 ps | core 67.0 (fast, mon, shift), clk_cap 22.4, clk_safe 3.9, pclk 2.5, clk_fast 1.1 ps | yes |
 | Insertion delay from each clock port, SS | at most 350 ps | clk_fast 317.6, clk_safe 315.9 (mon), scan_clk 324.9 (shift), clk_cap 175.7, pclk 102.2 ps | yes |
@@ -45,7 +45,7 @@ that involve the SRAMs rest on their typical-only views and are estimates.
 | Hand-off views read back | every view | 14 of 14 | yes |
 | CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 6 of 6 steps pass in 17 minutes at 4 threads, commit da5827e | yes |
 
-Skew and insertion delay per domain and clock port, from `make check-clocks` on R6 (ps; "no
+Skew and insertion delay per domain and clock port, from `make check-clocks` on R7 (ps; "no
 sinks" where that clock reaches no register of the domain in that mode):
 
 | Skew, domain (clock) | fast SS | fast FF | mon SS | mon FF | shift SS | shift FF |
@@ -69,7 +69,7 @@ In shift every domain runs on scan_clk, and its rows above give each domain's ow
 ### Idle power
 
 The idle and full-load windows are those of the workload test (busy 48,243 to 61,396 ns, idle
-73,845 to 94,845 ns). `scripts/idle_power` on R6:
+73,845 to 94,845 ns). `scripts/idle_power` on R7:
 
 | Corner | Busy (mW) | Idle (mW) | Idle share |
 |---|---|---|---|
@@ -116,13 +116,16 @@ single clk_safe flop, since the old two-domain AND could glitch into a receiver'
 
 ## Release
 
-Release 1.0 has not been made: `signoff run --release` was not run on R6, and no [[fault]] entries
-plant damage for the project's own checks yet. What R6 signs off, by the sign-off command and the
-project's own checks: function (bench on RTL and gate level, coverage, mutants, equivalence),
-crossings, timing in fast, mon and shift at SS, TT and FF, clocks, electrical rules, the power
-grid and static drop, DRC, LVS and routing, idle power, scan shift through all chains, the
-four-state reset, the floorplan targets and the read-back of every hand-off view
-(`doc/integration.rst`).
+Release 1.0 has not been made at this commit: `signoff run --release` is to run on R7's database
+at this commit. Its [[fault]] entries (`signoff/gusli_cal.toml`, `tests/faults/`) plant one fault
+each for the four-state reset simulation, the floorplan check, the scan shift simulation, the
+SLVT share and the view read-back, in a copy of the project and its build; each must pass clean
+and fail with the damage. A faults-only run on the development build passed 5 of 5. What R7 signs
+off, by the sign-off command and the project's own checks: function (bench on RTL and gate level,
+coverage, mutants, equivalence), crossings, timing in fast, mon and shift at SS, TT and FF, clocks,
+electrical rules, the power grid and static drop, DRC, LVS and routing, idle power, scan shift
+through all chains, the four-state reset, the floorplan targets and the read-back of every
+hand-off view (`doc/integration.rst`).
 
 Still open:
 
@@ -152,8 +155,9 @@ shift simulation (`scripts/scan_sim`), the four-state reset simulation (`scripts
 idle power (`scripts/idle_power`), skew, insertion delay and clock slew in every mode
 (`scripts/clock_report.tcl`), the SLVT share and utilization (`scripts/vt_share.tcl`), the
 floorplan and scan targets (`scripts/check_floorplan.tcl`) and the read-back of every hand-off
-view (`scripts/read_views.tcl`). `scripts/selftest.sh` shows each of them failing on a damaged
-input.
+view (`scripts/read_views.tcl`). `scripts/selftest.sh` (`make check-selftest`) shows each of
+them failing on a damaged input, and five of those damages (`tests/faults/`) are planted by the
+release run's [[fault]] entries as well.
 
 ## Tools
 

@@ -67,5 +67,25 @@ the output ``apb_pslverr`` under the port budgets of shift (4.0 ns in, 4.5 ns ou
 R5 and R6 records first gave +4,496.9 ps there, which is the worst register endpoint
 (``apb.acknowledge_synchronizer.meta``); their shift figure is corrected to +818.3 ps.
 
-``r7_signoff.txt`` holds the verdict lines and the summary lines of the project's checks. Not run
-in R7: the release run, which followed on the same build (``r7_release.txt``, if present).
+``r7_signoff.txt`` holds the verdict lines and the summary lines of the project's checks.
+
+Release run
+-----------
+
+The clean checkout was then updated to df023d7, whose commits after 99f4b54 change documents,
+the [[fault]] entries, their scripts under ``tests/faults`` and the self-test only. ``make`` on the
+sign-off target's inputs (``7_final.gds``, the views, the routed picture) checked the content
+stamps in 4 s and ran no stage. ``signoff run signoff/gusli_cal.toml --release -j 8`` took 35
+minutes::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       5 of 5 items passed, 186 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gusli_cal: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+At the release the white-box probe bench does not count: the main bench alone covers 99.3% of
+lines and 98.5% of branches and catches 96.7% and 95.0% of the mutants, with survivors 16 (the FFT
+clock gate's enable stuck at 1) and 90 (``coefficient_pending`` never cleared). ``clock_switch``
+passed on the RTL and on the synthesized and final netlists. ``r7_release.txt`` holds the verdict
+lines and these items. CI (``bash .ci/run`` on a fresh clone of df023d7, empty HOME, 4 threads)
+ran beside it and passed 6 of 6 in 19 minutes.

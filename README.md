@@ -11,12 +11,14 @@ ASAP7 at 900 MHz at the slow corner, with 21 SRAMs, closed in three modes (`fast
 
 ![Routed layout of gusli_cal, run R7](runs/routed.png)
 
-**Status: signed off at commit 99f4b54 (run R7).** A fresh clone of 99f4b54, with `build/` a link
+**Status: signed off, release 1.0 at commit df023d7 (run R7).** A fresh clone of 99f4b54, with `build/` a link
 to an empty folder, ran one `make signoff` from synthesis to GDS and views, then the whole sign-off
 command and every one of the project's own checks: SIGNOFF PASS for gusli_cal (28 checks, the lock
 included), every mode and corner met, and every own check passed (`runs/r7_signoff.txt`, record
 `runs/r7_clean_checkout.rst`), in 156 minutes at 8 threads. Its figures and picture equal R6's to
-the last digit. `signoff/pending` is empty.
+the last digit. `signoff/pending` is empty. The release run, `signoff run --release` at df023d7 on
+R7's build, gave SIGNOFF PASS with 30 checks, its five planted faults caught and the record
+matched (`runs/r7_release.txt`).
 
 ## Targets and results
 
@@ -43,7 +45,7 @@ that involve the SRAMs rest on their typical-only views and are estimates.
 | Scan shift through all 8 chains | every chain flushes | pass, 992 to 999 flops a chain | yes |
 | Four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | yes |
 | Hand-off views read back | every view | 14 of 14 | yes |
-| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 6 of 6 steps pass in 17 minutes at 4 threads, commit da5827e | yes |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 6 of 6 steps pass in 19 minutes at 4 threads, commit df023d7 (beside the release run) | yes |
 
 Skew and insertion delay per domain and clock port, from `make check-clocks` on R7 (ps; "no
 sinks" where that clock reaches no register of the domain in that mode):
@@ -116,22 +118,41 @@ single clk_safe flop, since the old two-domain AND could glitch into a receiver'
 
 ## Release
 
-Release 1.0 has not been made at this commit: `signoff run --release` is to run on R7's database
-at this commit. Its [[fault]] entries (`signoff/gusli_cal.toml`, `tests/faults/`) plant one fault
-each for the four-state reset simulation, the floorplan check, the scan shift simulation, the
-SLVT share and the view read-back, in a copy of the project and its build; each must pass clean
-and fail with the damage. A faults-only run on the development build passed 5 of 5. What R7 signs
-off, by the sign-off command and the project's own checks: function (bench on RTL and gate level,
-coverage, mutants, equivalence), crossings, timing in fast, mon and shift at SS, TT and FF, clocks,
-electrical rules, the power grid and static drop, DRC, LVS and routing, idle power, scan shift
-through all chains, the four-state reset, the floorplan targets and the read-back of every
-hand-off view (`doc/integration.rst`).
+**Release 1.0 is commit df023d7.** In R7's clean checkout, updated from 99f4b54 to df023d7 (the
+commits between change documents, the fault entries and the self-test only), `make` found every
+stage up to the GDS, the views and the picture current by its content stamps and ran none. Then
+`signoff run signoff/gusli_cal.toml --release -j 8` gave (`runs/r7_release.txt`):
 
-Still open:
+    PASS  faults       5 of 5 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS gusli_cal: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-- The release run and its verdict.
-- At a release the extra white-box bench does not count, and the main bench alone catches 96.7%
-  and 95.0% of the mutants (above the 85% and 70% bars).
+What the release signs off, by the sign-off command and the project's own checks on R7: function
+(bench on RTL and gate level, coverage, mutants, equivalence to the RTL), crossings, timing in
+fast, mon and shift at SS, TT and FF, clocks, electrical rules, the power grid and static drop, DRC,
+LVS and routing, idle power, scan shift through all chains, the four-state reset, the floorplan
+targets and the read-back of every hand-off view (`doc/integration.rst`).
+
+- The test that switches from FAST to MON and back during a measurement, by `mon_req` and by
+  CTRL.MON, with results equal to the reference model, is the bench's `clock_switch`. It passed in
+  the release run at df023d7 (`run/test=clock_switch: BENCH PASS`), on the RTL and on the
+  synthesized and final netlists.
+- At a release the white-box probe bench does not count. The main bench alone gave 99.3% of lines
+  and 98.5% of branches, and caught 96.7% of the 30 mutants and 95.0% of the 20 control mutants
+  (bars 85% and 70%). The two survivors (the FFT clock gate's enable stuck at 1, and
+  `coefficient_pending` never cleared) change only power in the idle window, which the probe bench
+  checks.
+- The [[fault]] entries (`signoff/gusli_cal.toml`, `tests/faults/`) plant one fault each, in a copy
+  of the project and its build, for the four-state reset simulation (a reset taken from
+  `rf_phase_code`), the floorplan check (a north FFT bank turned to R0), the scan shift simulation
+  (chain 3 two flops short), the SLVT share (every cell on SLVT) and the view read-back (a pin
+  renamed in the mon model at SS). Each passed clean and failed with its damage.
+
+Open at the release: nothing fails, and `signoff/pending` is empty. The smallest margins are core
+skew (67.0 of 80 ps), insertion from scan_clk in shift (324.9 of 350 ps), setup in fast (+12.0 ps)
+and idle power at SS (13.52% of 14%). Clock and idle power checks are the project's own
+(`make signoff-checks`); the clock checks and idle power have no planted fault in the release run
+and fail on damaged inputs in `make check-selftest` only.
 
 ## Closed and open
 

@@ -133,7 +133,7 @@ reason = "the APB address is a byte address of 32-bit registers; its two low bit
 # FAULTS
 # The project's own checks, each run on a copy of the project and its build with one planted
 # fault. The scripts and the patch under tests/faults say 'deliberate test bug' in their first
-# lines. The same damage, with more, is in the self-test (make check-selftest).
+# lines. The self-test (make check-selftest) damages the inputs of every own check in its own way.
 [[fault]]
 name = "reset_phase_code"
 patch = "tests/faults/rf_phase_no_reset.patch"
@@ -172,3 +172,20 @@ command = "env CHECK_VIEWS=build/flow/views CHECK_NETLIST=build/flow/7_final.v o
 says = "FAIL gusli_cal_mon_SS.lib: "
 needs = ["build/flow/7_final.v", "build/flow/views/gusli_cal.lef", "build/flow/views/gusli_cal_fast_SS.lib", "build/flow/views/gusli_cal_fast_TT.lib", "build/flow/views/gusli_cal_fast_FF.lib", "build/flow/views/gusli_cal_mon_SS.lib", "build/flow/views/gusli_cal_mon_TT.lib", "build/flow/views/gusli_cal_mon_FF.lib", "build/flow/views/gusli_cal_SS.spef", "build/flow/views/gusli_cal_TT.spef", "build/flow/views/gusli_cal_FF.spef", "build/flow/views/gusli_cal_fast.sdc", "build/flow/views/gusli_cal_mon.sdc", "build/flow/views/gusli_cal_shift.sdc"]
 release = true
+
+[[fault]]
+name = "clock_weak_leaf"
+build = "env FAULT_DB=build/flow/7_final.odb openroad -no_init -no_splash -exit tests/faults/weak_clock_leaf.tcl"
+command = "env CHECK_DB=build/flow/7_final.odb CHECK_SPEF=build/flow/views/gusli_cal_SS.spef FLOW_MODE=fast FLOW_CORNER=SS THREADS=4 openroad -no_init -no_splash -exit scripts/clock_report.tcl"
+says = "above 80 ps in domain clk_core"
+needs = ["build/flow/7_final.odb", "build/flow/views/gusli_cal_SS.spef"]
+release = true
+
+[[fault]]
+name = "idle_all_slvt"
+build = "env FAULT_DB=build/flow/7_final.odb openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
+command = "env THREADS=4 scripts/idle_power --db build/flow/7_final.odb --spef build/flow/views/gusli_cal_SS.spef --build build/checks/fault_power"
+says = "of full load at SS, above 14%"
+needs = ["build/flow/7_final.odb", "build/flow/views/gusli_cal_SS.spef"]
+release = true
+

@@ -1,0 +1,23 @@
+# Deliberate test bug: swaps one leaf buffer of the core clock tree for an RVT BUFx2, in place.
+#     FAULT_DB=build/flow/7_final.odb openroad -no_init -no_splash -exit tests/faults/weak_clock_leaf.tcl
+# The nets stay as they were, so the database's extracted parasitics still apply.
+set path $::env(FAULT_DB)
+read_db $path
+set block [ord::get_db_block]
+set weak_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$weak_cell eq "NULL"} {
+    error "no BUFx2_ASAP7_75t_R in the libraries"
+}
+set leaf NULL
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [string match BUFx12f_* [[$inst getMaster] getName]]} {
+        set leaf $inst
+        break
+    }
+}
+if {$leaf eq "NULL"} {
+    error "no leaf buffer of the clock tree in $path"
+}
+$leaf swapMaster $weak_cell
+write_db $path
+puts "weak_clock_leaf: [$leaf getName] is now BUFx2_ASAP7_75t_R in $path"

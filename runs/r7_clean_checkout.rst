@@ -67,6 +67,26 @@ the output ``apb_pslverr`` under the port budgets of shift (4.0 ns in, 4.5 ns ou
 R5 and R6 records first gave +4,496.9 ps there, which is the worst register endpoint
 (``apb.acknowledge_synchronizer.meta``); their shift figure is corrected to +818.3 ps.
 
+
+The hand-off views, read back by ``make check-views`` (``scripts/read_views.tcl``) with the kit's LEF
+and Liberty and the SRAM views::
+
+    read_views: ok   7_final.v: 69818 instances, 21 SRAMs, 300 ports, every cell linked
+    read_views: ok   gusli_cal.lef: 198.504 x 153.090 um, 300 signal pins, VDD and VSS on M9, 15 obstructions
+    read_views: ok   gusli_cal_fast_SS.lib: library gusli_cal_fast_SS, cell gusli_cal, 302 pins, 477 timing arc sets
+    read_views: ok   gusli_cal_fast_TT.lib: library gusli_cal_fast_TT, cell gusli_cal, 302 pins, 477 timing arc sets
+    read_views: ok   gusli_cal_fast_FF.lib: library gusli_cal_fast_FF, cell gusli_cal, 302 pins, 477 timing arc sets
+    read_views: ok   gusli_cal_mon_SS.lib: library gusli_cal_mon_SS, cell gusli_cal, 302 pins, 477 timing arc sets
+    read_views: ok   gusli_cal_mon_TT.lib: library gusli_cal_mon_TT, cell gusli_cal, 302 pins, 477 timing arc sets
+    read_views: ok   gusli_cal_mon_FF.lib: library gusli_cal_mon_FF, cell gusli_cal, 302 pins, 477 timing arc sets
+    read_views: ok   gusli_cal_SS.spef: every loaded net annotated, 145 drivers without a load and without parasitics
+    read_views: ok   gusli_cal_TT.spef: every loaded net annotated, 145 drivers without a load and without parasitics
+    read_views: ok   gusli_cal_FF.spef: every loaded net annotated, 145 drivers without a load and without parasitics
+    read_views: ok   gusli_cal_fast.sdc: clocks clk_fast, clk_safe, clk_cap, pclk, scan_clk
+    read_views: ok   gusli_cal_mon.sdc: clocks clk_fast, clk_safe, clk_cap, pclk, scan_clk
+    read_views: ok   gusli_cal_shift.sdc: clocks scan_clk
+    read_views: PASS, 14 views read back
+
 ``r7_signoff.txt`` holds the verdict lines and the summary lines of the project's checks.
 
 Release run
@@ -76,16 +96,26 @@ The clean checkout was then updated to df023d7, whose commits after 99f4b54 chan
 the [[fault]] entries, their scripts under ``tests/faults`` and the self-test only. ``make`` on the
 sign-off target's inputs (``7_final.gds``, the views, the routed picture) checked the content
 stamps in 4 s and ran no stage. ``signoff run signoff/gusli_cal.toml --release -j 8`` took 35
-minutes::
+minutes and passed, with five faults (reset, floorplan, scan, SLVT share, views)::
+
+    PASS  faults       5 of 5 items passed, 186 s
+    SIGNOFF PASS gusli_cal: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Two faults were then added for the clock report (one leaf buffer of the core tree an RVT BUFx2,
+skew 82.1 ps against 80) and for idle power (every cell on SLVT, 28.45% at SS against 14%). A
+damage that ties the FFT root gate's enable high was tried for idle power first; the power report
+refuses it, since the moved pin has no extracted parasitics, so it was not kept. The checkout was
+updated to a4a05fa, ``make`` again ran no stage, and the release run took 61 minutes::
 
     PASS  mutants      2 of 2 items passed
-    PASS  faults       5 of 5 items passed, 186 s
+    PASS  faults       7 of 7 items passed, 1599 s
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS gusli_cal: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-At the release the white-box probe bench does not count: the main bench alone covers 99.3% of
-lines and 98.5% of branches and catches 96.7% and 95.0% of the mutants, with survivors 16 (the FFT
-clock gate's enable stuck at 1) and 90 (``coefficient_pending`` never cleared). ``clock_switch``
-passed on the RTL and on the synthesized and final netlists. ``r7_release.txt`` holds the verdict
-lines and these items. CI (``bash .ci/run`` on a fresh clone of df023d7, empty HOME, 4 threads)
-ran beside it and passed 6 of 6 in 19 minutes.
+Release 1.0 is a4a05fa. At the release the white-box probe bench does not count: the main bench
+alone covers 99.3% of lines and 98.5% of branches and catches 96.7% and 95.0% of the mutants, with
+survivors 16 (the FFT clock gate's enable stuck at 1) and 90 (``coefficient_pending`` never
+cleared). ``clock_switch`` passed on the RTL and on the synthesized and final netlists.
+``r7_release.txt`` holds the verdict lines and these items of the a4a05fa run. CI (``bash .ci/run``
+on a fresh clone of df023d7, empty HOME, 4 threads) ran beside the first release run and passed 6
+of 6 in 19 minutes.

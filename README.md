@@ -11,13 +11,13 @@ ASAP7 at 900 MHz at the slow corner, with 21 SRAMs, closed in three modes (`fast
 
 ![Routed layout of gusli_cal, run R7](runs/routed.png)
 
-**Status: signed off, release 1.0 at commit df023d7 (run R7).** A fresh clone of 99f4b54, with `build/` a link
+**Status: signed off, release 1.0 at commit a4a05fa (run R7).** A fresh clone of 99f4b54, with `build/` a link
 to an empty folder, ran one `make signoff` from synthesis to GDS and views, then the whole sign-off
 command and every one of the project's own checks: SIGNOFF PASS for gusli_cal (28 checks, the lock
 included), every mode and corner met, and every own check passed (`runs/r7_signoff.txt`, record
 `runs/r7_clean_checkout.rst`), in 156 minutes at 8 threads. Its figures and picture equal R6's to
-the last digit. `signoff/pending` is empty. The release run, `signoff run --release` at df023d7 on
-R7's build, gave SIGNOFF PASS with 30 checks, its five planted faults caught and the record
+the last digit. `signoff/pending` is empty. The release run, `signoff run --release` at a4a05fa on
+R7's build, gave SIGNOFF PASS with 30 checks, its seven planted faults caught and the record
 matched (`runs/r7_release.txt`).
 
 ## Targets and results
@@ -118,12 +118,12 @@ single clk_safe flop, since the old two-domain AND could glitch into a receiver'
 
 ## Release
 
-**Release 1.0 is commit df023d7.** In R7's clean checkout, updated from 99f4b54 to df023d7 (the
+**Release 1.0 is commit a4a05fa.** In R7's clean checkout, updated from 99f4b54 to a4a05fa (the
 commits between change documents, the fault entries and the self-test only), `make` found every
 stage up to the GDS, the views and the picture current by its content stamps and ran none. Then
 `signoff run signoff/gusli_cal.toml --release -j 8` gave (`runs/r7_release.txt`):
 
-    PASS  faults       5 of 5 items passed
+    PASS  faults       7 of 7 items passed
     PASS  record       21 of 21 items passed
     SIGNOFF PASS gusli_cal: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
@@ -135,7 +135,7 @@ targets and the read-back of every hand-off view (`doc/integration.rst`).
 
 - The test that switches from FAST to MON and back during a measurement, by `mon_req` and by
   CTRL.MON, with results equal to the reference model, is the bench's `clock_switch`. It passed in
-  the release run at df023d7 (`run/test=clock_switch: BENCH PASS`), on the RTL and on the
+  the release run at a4a05fa (`run/test=clock_switch: BENCH PASS`), on the RTL and on the
   synthesized and final netlists.
 - At a release the white-box probe bench does not count. The main bench alone gave 99.3% of lines
   and 98.5% of branches, and caught 96.7% of the 30 mutants and 95.0% of the 20 control mutants
@@ -143,16 +143,18 @@ targets and the read-back of every hand-off view (`doc/integration.rst`).
   `coefficient_pending` never cleared) change only power in the idle window, which the probe bench
   checks.
 - The [[fault]] entries (`signoff/gusli_cal.toml`, `tests/faults/`) plant one fault each, in a copy
-  of the project and its build, for the four-state reset simulation (a reset taken from
-  `rf_phase_code`), the floorplan check (a north FFT bank turned to R0), the scan shift simulation
-  (chain 3 two flops short), the SLVT share (every cell on SLVT) and the view read-back (a pin
-  renamed in the mon model at SS). Each passed clean and failed with its damage.
+  of the project and its build, for every own check: the four-state reset simulation (a reset
+  taken from `rf_phase_code`), the floorplan check (a north FFT bank turned to R0), the scan shift
+  simulation (chain 3 two flops short), the SLVT share (every cell on SLVT), the view read-back (a
+  pin renamed in the mon model at SS), the clock report (one leaf buffer of the core tree an RVT
+  BUFx2: skew 82.1 ps) and idle power (every cell on SLVT: 28.45% at SS). Each passed clean and
+  failed with its damage.
 
 Open at the release: nothing fails, and `signoff/pending` is empty. The smallest margins are core
 skew (67.0 of 80 ps), insertion from scan_clk in shift (324.9 of 350 ps), setup in fast (+12.0 ps)
-and idle power at SS (13.52% of 14%). Clock and idle power checks are the project's own
-(`make signoff-checks`); the clock checks and idle power have no planted fault in the release run
-and fail on damaged inputs in `make check-selftest` only.
+and idle power at SS (13.52% of 14%). Skew, insertion, clock slew, idle power, scan shift,
+the reset simulation, the SLVT share, the floorplan and the view read-back are the project's own
+checks (`make signoff-checks`), not the sign-off command's.
 
 ## Closed and open
 
@@ -177,8 +179,8 @@ idle power (`scripts/idle_power`), skew, insertion delay and clock slew in every
 (`scripts/clock_report.tcl`), the SLVT share and utilization (`scripts/vt_share.tcl`), the
 floorplan and scan targets (`scripts/check_floorplan.tcl`) and the read-back of every hand-off
 view (`scripts/read_views.tcl`). `scripts/selftest.sh` (`make check-selftest`) shows each of
-them failing on a damaged input, and five of those damages (`tests/faults/`) are planted by the
-release run's [[fault]] entries as well.
+them failing on a damaged input, and the release run's [[fault]] entries plant one damage for
+each of them (`tests/faults/`).
 
 ## Tools
 

@@ -143,7 +143,8 @@ targets and the read-back of every hand-off view (`doc/integration.rst`).
   `coefficient_pending` never cleared) change only power in the idle window, which the probe bench
   checks.
 - The [[fault]] entries (`signoff/gusli_cal.toml`, `tests/faults/`) plant one fault each, in a copy
-  of the project and its build, for every own check: the four-state reset simulation (a reset
+  of the project and its build, for every own check but the floorplan check's scan chain list
+  (whose damage only `make check-selftest` plants): the four-state reset simulation (a reset
   taken from `rf_phase_code`), the floorplan check (a north FFT bank turned to R0), the scan shift
   simulation (chain 3 two flops short), the SLVT share (every cell on SLVT), the view read-back (a
   pin renamed in the mon model at SS), the clock report (one leaf buffer of the core tree an RVT
@@ -180,7 +181,7 @@ idle power (`scripts/idle_power`), skew, insertion delay and clock slew in every
 floorplan and scan targets (`scripts/check_floorplan.tcl`) and the read-back of every hand-off
 view (`scripts/read_views.tcl`). `scripts/selftest.sh` (`make check-selftest`) shows each of
 them failing on a damaged input, and the release run's [[fault]] entries plant one damage for
-each of them (`tests/faults/`).
+each of them but the scan chain list (`tests/faults/`).
 
 ## Tools
 

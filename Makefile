@@ -92,12 +92,14 @@ runs/placed.png: $(STAMPS)/picture
 # BACK END AND PROJECT CHECKS
 include flow/backend.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
 # The bench with mutants, the model's self-checks, the flow through global placement with its
-# checks, the early sign-off run on the placed database and the floorplan targets.
+# checks, the early sign-off run on the placed database and the floorplan targets. The release 1.1
+# configuration's bench and mutants run on the patched RTL beside the flow.
 SIGNOFF_CONFIG := signoff/gusli_cal.toml
-.PHONY: ci model-test signoff signoff-checks
+.PHONY: ci model-test signoff signoff-checks signoff-record
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; \
@@ -106,7 +108,15 @@ ci:
 	        echo "ci: $$name $$result in $$(($$(date +%s) - start)) s"; }; \
 	run model python3 model/test_model.py; \
 	run signoff-function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/ci/function; \
+	eco_start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory eco-sources && \
+	  signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j 4 --out build/ci/eco_function; } \
+	    > build/ci/eco_function.log 2>&1 & eco_job=$$!; \
 	run flow-global $(MAKE) --no-print-directory ci-place; \
+	echo "=== eco-function"; \
+	if wait $$eco_job; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
+	cat build/ci/eco_function.log; \
+	echo "ci: eco-function $$result in $$(($$(date +%s) - eco_start)) s"; \
 	run signoff-early signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_1_global.odb -j 4; \
 	run floorplan $(MAKE) --no-print-directory check-floorplan; \
 	run reset $(MAKE) --no-print-directory check-reset; \
@@ -117,14 +127,23 @@ model-test:
 	python3 model/test_model.py
 
 # SIGN-OFF
-# Everything from a clean checkout to GDS and the views, then the sign-off command and the
-# project's own checks of what it does not measure.
-signoff: $(BUILD)/7_final.gds views runs/routed.png
+# Everything from a clean checkout to GDS and the views of release 1.0 and of the release 1.1 ECO,
+# then the sign-off command on each and the project's own checks of what it does not measure.
+# Neither run records its figures, so that the record check compares both with runs/signoff.csv.
+# A configuration is recorded only on purpose, by make signoff-record.
+ECO_CONFIG := signoff/gusli_cal_eco.toml
+ECO_CHECKS := CHECK_BUILD=$(ECO_BUILD) CHECK_OUT=build/checks_eco CHECK_RTL=$(ECO_BUILD)/rtl \
+	FLOORPLAN_DB=$(ECO_BUILD)/e2_place.odb SCAN_DB=$(ECO_BUILD)/e2_place.odb
+signoff: $(BUILD)/7_final.gds views runs/routed.png eco-build
 	@mkdir -p build
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j 8 --record > build/signoff.txt 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j 8 > build/signoff.txt 2>&1 || status=1; \
 	cat build/signoff.txt; \
 	$(MAKE) --no-print-directory signoff-checks 2>&1 | tee build/signoff_checks.txt; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	signoff run $(ECO_CONFIG) -j 8 > build/signoff_eco.txt 2>&1 || status=1; \
+	cat build/signoff_eco.txt; \
+	$(MAKE) --no-print-directory signoff-checks $(ECO_CHECKS) 2>&1 | tee build/signoff_checks_eco.txt; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
 
@@ -135,6 +154,11 @@ signoff-checks:
 	done; \
 	echo "signoff-checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
+
+# Records the figures of one configuration in runs/signoff.csv, to be committed with the run record.
+RECORD_CONFIG ?= $(ECO_CONFIG)
+signoff-record:
+	signoff run $(RECORD_CONFIG) -j 8 --record
 
 clean:
 	rm -rf $(BUILD)

@@ -3,12 +3,18 @@
 CHECK_OPENROAD := openroad -no_init -no_splash -exit
 CHECK_THREADS := $(shell t=$${THREADS:-4}; [ $$t -gt 4 ] && t=4; echo $$t)
 
+# CHECK_BUILD names the build folder whose results are checked, release 1.0's by default, and
+# CHECK_OUT the folder of the checks' own logs.
+CHECK_BUILD ?= $(BUILD)
+CHECK_OUT ?= build/checks
+CHECK_RTL ?= rtl
+CHECK_VIEWS := $(CHECK_BUILD)/views
 FLOORPLAN_DB ?= $(BUILD)/3_1_global.odb
-SCAN_DB ?= $(BUILD)/3_scan.odb
-CLOCK_DB ?= $(BUILD)/7_final.odb
-VT_DB ?= $(BUILD)/7_final.odb
-POWER_DB ?= $(BUILD)/7_final.odb
-SCAN_NETLIST ?= $(BUILD)/7_final.v
+SCAN_DB ?= $(CHECK_BUILD)/3_scan.odb
+CLOCK_DB ?= $(CHECK_BUILD)/7_final.odb
+VT_DB ?= $(CHECK_BUILD)/7_final.odb
+POWER_DB ?= $(CHECK_BUILD)/7_final.odb
+SCAN_NETLIST ?= $(CHECK_BUILD)/7_final.v
 CLOCK_MODES := fast mon shift
 CLOCK_CORNERS := SS FF
 
@@ -18,11 +24,15 @@ RESET_INPUTS := scripts/reset_sim scripts/reset_sim.sv scripts/cell_models.py sc
 SCAN_INPUTS := scripts/scan_sim scripts/scan_shift_tb.sv scripts/cell_models.py scripts/netlist_ports.py \
 	$(wildcard sim/*.v)
 
+# The flow scripts that a check runs read the folder of the database from BUILD_DIR.
+check-reset check-floorplan check-floorplan-scan check-scan check-clocks check-vt check-power check-views: \
+	export BUILD_DIR = $(CHECK_BUILD)
+
 .PHONY: check-reset check-floorplan check-floorplan-scan check-scan check-clocks check-vt check-power check-selftest
 
 # FOUR-STATE RESET SIMULATION
-check-reset: $(RESET_INPUTS) $(BUILD)/1_synth.v
-	scripts/reset_sim --rtl --netlist $(BUILD)/1_synth.v
+check-reset: $(RESET_INPUTS) $(CHECK_BUILD)/1_synth.v
+	scripts/reset_sim --rtl --rtl-dir $(CHECK_RTL) --netlist $(CHECK_BUILD)/1_synth.v --build $(CHECK_OUT)/reset_sim
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: scripts/check_floorplan.tcl $(FLOORPLAN_DB) flow/floorplan.tcl
@@ -36,25 +46,25 @@ check-floorplan-scan: scripts/check_floorplan.tcl $(SCAN_DB) $(dir $(SCAN_DB))sc
 # The chain list is the one that the scan stage wrote beside the netlist.
 check-scan: $(SCAN_INPUTS) $(SCAN_NETLIST) $(dir $(SCAN_NETLIST))scan_chains.txt
 	scripts/scan_sim --netlist $(SCAN_NETLIST) --chains $(dir $(SCAN_NETLIST))scan_chains.txt \
-	    --build build/checks/scan_sim
+	    --build $(CHECK_OUT)/scan_sim
 
 # CLOCK TREE
 # Every mode and corner runs, and the target fails if any of them missed. The table of skew and
 # insertion is made from the logs of these runs.
 check-clocks: scripts/clock_report.tcl scripts/parasitics.tcl $(CLOCK_DB) $(SDC) flow/setup.tcl
-	@mkdir -p build/checks
+	@mkdir -p $(CHECK_OUT)
 	@status=0; runs=; \
 	for mode in $(CLOCK_MODES); do \
 	    for corner in $(CLOCK_CORNERS); do \
-	        log=build/checks/clock_$${mode}_$$corner.log; \
+	        log=$(CHECK_OUT)/clock_$${mode}_$$corner.log; \
 	        runs="$$runs $$mode $$corner $$log"; \
 	        CHECK_DB=$(CLOCK_DB) FLOW_MODE=$$mode FLOW_CORNER=$$corner THREADS=$(CHECK_THREADS) \
 	            $(CHECK_OPENROAD) scripts/clock_report.tcl > $$log 2>&1 || status=1; \
 	        grep -v 'STA-1212' $$log | grep -E '^(clock_report|FAIL|  |Error)'; \
 	    done; \
 	done; \
-	CLOCK_RUNS="$$runs" $(CHECK_OPENROAD) scripts/clock_report.tcl > build/checks/clock_table.log 2>&1 || status=1; \
-	cat build/checks/clock_table.log; \
+	CLOCK_RUNS="$$runs" $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECK_OUT)/clock_table.log 2>&1 || status=1; \
+	cat $(CHECK_OUT)/clock_table.log; \
 	exit $$status
 
 # THRESHOLD SHARE
@@ -64,7 +74,7 @@ check-vt: scripts/vt_share.tcl $(VT_DB)
 # IDLE POWER
 check-power: scripts/idle_power scripts/power_harness.sv scripts/power_report.tcl scripts/parasitics.tcl \
 	    scripts/cell_models.py scripts/netlist_ports.py $(POWER_DB) $(wildcard tb/*.sv) $(SDC)
-	THREADS=$(CHECK_THREADS) scripts/idle_power --db $(POWER_DB)
+	THREADS=$(CHECK_THREADS) scripts/idle_power --db $(POWER_DB) --build $(CHECK_OUT)/idle_power
 
 # SELF-TEST ON DAMAGED COPIES
 # The scan database and the final netlist are used where they exist, and are not built for it.
@@ -76,12 +86,12 @@ check-selftest: scripts/selftest.sh $(RESET_INPUTS) $(SCAN_INPUTS) scripts/check
 
 # HAND-OFF VIEWS READ BACK
 # Each view is read once by the tools, with the kit's LEF and Liberty and the SRAM views.
-VIEW_FILES := $(BUILD)/7_final.v $(VIEWS)/gusli_cal.lef \
-	$(foreach mode,fast mon,$(foreach corner,SS TT FF,$(VIEWS)/gusli_cal_$(mode)_$(corner).lib)) \
-	$(foreach corner,SS TT FF,$(VIEWS)/gusli_cal_$(corner).spef) \
-	$(foreach mode,$(MODES),$(VIEWS)/gusli_cal_$(mode).sdc)
+VIEW_FILES := $(CHECK_BUILD)/7_final.v $(CHECK_VIEWS)/gusli_cal.lef \
+	$(foreach mode,fast mon,$(foreach corner,SS TT FF,$(CHECK_VIEWS)/gusli_cal_$(mode)_$(corner).lib)) \
+	$(foreach corner,SS TT FF,$(CHECK_VIEWS)/gusli_cal_$(corner).spef) \
+	$(foreach mode,$(MODES),$(CHECK_VIEWS)/gusli_cal_$(mode).sdc)
 .PHONY: check-views
 check-views: scripts/read_views.tcl flow/setup.tcl $(VIEW_FILES)
-	CHECK_VIEWS=$(VIEWS) CHECK_NETLIST=$(BUILD)/7_final.v THREADS=$(CHECK_THREADS) \
+	CHECK_VIEWS=$(CHECK_VIEWS) CHECK_NETLIST=$(CHECK_BUILD)/7_final.v THREADS=$(CHECK_THREADS) \
 	    $(CHECK_OPENROAD) scripts/read_views.tcl
 check-selftest: scripts/read_views.tcl tests/faults/short_scan_chain.py

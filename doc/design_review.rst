@@ -179,3 +179,61 @@ change to the RTL after the freeze.
        clk_safe flop. It follows the gate enable by one clk_safe cycle.
      - Fixed in the design. The testbench checks that ``mon_ack`` changes only at rising edges
        of ``clk_safe`` in every clock-switch and clock-loss test.
+
+The release 1.1 change, the latched clock-loss bits of the interface note, had the same review
+(Gusli-CAL design review, Review of the release 1.1 change). The first row below is the case that
+the change fixes, and the other four are the review's findings, each fixed in the change.
+
+.. list-table:: Findings of the review of the release 1.1 change
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Release 1.1
+     - clk_fast stops for a few microseconds between two STATUS reads. The core moves to clk_safe
+       and back, FAST_LOST is low at both reads, and the loss leaves no trace.
+     - reason for the change
+     - FAST_LOSS_SEEN and SAFE_LOSS_SEEN latch a loss until LOSS_CLR or rst_n.
+     - ``fast_loss`` on the patched RTL, the gate-level runs of the release 1.1 sign-off
+       configuration
+   * - CR-1
+     - After rst_n the monitors still report the loss that they assume in reset, and the
+       synchronizer of the loss flags resets to "not lost". A bit armed from it is armed by that
+       reset value, so every rst_n sets both bits.
+     - high
+     - Each bit is armed only once its monitor's "seen running" has reached the core after rst_n,
+       through a synchronizer that resets to "not seen".
+     - The common check of bits 11 and 12 right after rst_n in every reset run
+   * - CR-2
+     - The clk_safe monitor runs on clk_fast, whose domain rst_n does not clear while clk_fast is
+       stopped. From an all-ones or random start it shows clk_safe seen. When clk_fast starts
+       late, its domain's reset drops "seen" for 8 cycles, and SAFE_LOSS_SEEN latches a loss that
+       never happened.
+     - high
+     - SAFE_LOSS_SEEN is armed only after clk_fast has been seen since rst_n and clk_safe has then
+       been seen, the qualification that the clock mux already uses.
+     - ``reset_min`` with clk_fast starting late, on RTL and at gate level from random and
+       all-ones starts, and the four-state reset simulation of the patched netlist
+   * - CR-3
+     - The bench already has twelve runs, the most that the sign-off command takes, so a new run
+       fails the design check of the change's configuration.
+     - medium
+     - The new cases go into existing runs, and the bench keeps twelve.
+     - ``fast_loss`` (losses and clears), ``reset_alone`` and ``reset_min`` (resets),
+       ``clock_switch`` (MON)
+   * - CR-4
+     - make signoff ran the sign-off command with --record, so the record check did not apply, and
+       a drifted rebuild of release 1.0 would pass and rewrite runs/signoff.csv.
+     - medium
+     - make signoff runs release 1.0's configuration without --record. A configuration is
+       recorded only on purpose (make signoff-record), and the file is committed.
+     - The record check of release 1.0's configuration in make signoff, against runs/signoff.csv
+
+The review's fifth point, that a configuration with a name of its own fails the lock check unless
+a limits file of that name is locked, does not hold. A configuration of another name that includes
+the locked limits file passes the lock check, with rtl/ locked too, so the change's own targets
+stay in its configuration (``signoff/gusli_cal_eco.toml``).

@@ -9,8 +9,11 @@ each delivered view contains.
 Hand-off views
 --------------
 
-``make views`` rebuilds every view from a clean checkout, and ``make check-views`` reads each of
-them back with the tools. The files land under ``build/flow/``.
+Integration takes the views of release 1.1. They are written from the ECO database by
+``make eco-build`` and land under ``build/eco/`` (``views/`` and ``7_final.*``). The views under
+``build/flow/``, from ``make views``, are release 1.0. The file names below are the same in both
+folders, and ``make check-views`` reads each view back with the tools (with
+``CHECK_BUILD=build/eco`` for release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +41,7 @@ them back with the tools. The files land under ``build/flow/``.
      - ``views/gusli_cal_fast.sdc``, ``_mon.sdc``, ``_shift.sdc``
      - Plain SDC written from ``constraints/``, with propagated clocks. In ps and fF.
 
-The database ``7_final.odb`` and its DEF are kept in the build folder for ECOs.
+The database ``7_final.odb`` and its DEF are kept in each build folder for ECOs.
 
 Timing models
 -------------

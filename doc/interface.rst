@@ -7,6 +7,10 @@ and the scan ports. This note gives what is seen at each, fully enough to verify
 its ports. Numbers that verification needs are given here once. The FFT arithmetic and the
 analysis definitions that the results depend on are in the plan.
 
+The note describes release 1.1. Release 1.0 is the same without STATUS[11] FAST_LOSS_SEEN,
+STATUS[12] SAFE_LOSS_SEEN and CTRL[6] LOSS_CLR. In release 1.0 these bits read 0, and a write of
+CTRL[6] does nothing.
+
 Ports
 -----
 
@@ -233,8 +237,9 @@ except for the time-out described below.
      - [0] RUN (write 1: leave HALT at ENTRY, reads 0), [1] HALT (write 1: enter HALT, reads 0),
        [2] MON (1: run the core on clk_safe), [3] START (write 1: raise the start request,
        reads the pending request), [4] ALARM_CLR (write 1: clear the alarm, reads 0),
-       [5] FAULT_CLR (write 1: clear FAULT and DROP_COUNT, reads 0), [15:8] ENTRY (microprogram
-       entry address), [23:16] BAND (half width of the tone exclusion band in bins)
+       [5] FAULT_CLR (write 1: clear FAULT and DROP_COUNT, reads 0), [6] LOSS_CLR (write 1:
+       clear FAST_LOSS_SEEN and SAFE_LOSS_SEEN, reads 0, added in release 1.1), [15:8] ENTRY
+       (microprogram entry address), [23:16] BAND (half width of the tone exclusion band in bins)
    * - 0x004
      - STATUS
      - RO
@@ -242,8 +247,9 @@ except for the time-out described below.
      - [0] HALTED, [1] ON_SAFE (core on clk_safe, as mon_ack), [2] FAST_LOST, [3] SAFE_LOST,
        [4] CAPTURE_BUSY, [5] FFT_BUSY, [6] ANALYSIS_BUSY, [7] ALARM, [8] FAULT (sticky capture
        fault), [9] FAIL (compare failed flag), [10] START (pending start request),
-       [23:16] micro-PC, [31:24] ERROR count of refused microprogram and coefficient accesses
-       (saturating)
+       [11] FAST_LOSS_SEEN (latched loss of clk_fast, added in release 1.1), [12] SAFE_LOSS_SEEN
+       (latched loss of clk_safe, added in release 1.1), [23:16] micro-PC, [31:24] ERROR count of
+       refused microprogram and coefficient accesses (saturating)
    * - 0x008
      - FFT_CYCLES
      - RO
@@ -288,9 +294,22 @@ Other offsets in 0x000 to 0x03F answer PSLVERR. A microprogram word is written b
 RAM_DATA_LO followed by a write of RAM_DATA_HI. The RAM_DATA_LO write of a microprogram word only
 loads a holding register and is always accepted. The RAM_DATA_HI write is the RAM access, and a
 RAM_DATA_HI write to the twiddle or window RAM does nothing. With RAM select 3 the RAM_ADDR write is
-accepted and every RAM_DATA_LO or RAM_DATA_HI access is refused. FAST_LOST and SAFE_LOST show the
-present state of the monitors and are not sticky. RAM_ADDR[7:0] counts up by one after each write
-that writes a RAM word and after each read of RAM_DATA_LO.
+accepted and every RAM_DATA_LO or RAM_DATA_HI access is refused. RAM_ADDR[7:0] counts up by one
+after each write that writes a RAM word and after each read of RAM_DATA_LO.
+
+FAST_LOST and SAFE_LOST show the present state of the monitors and are not sticky, so a stop of
+clk_fast between two STATUS reads can leave FAST_LOST low at both. FAST_LOSS_SEEN and
+SAFE_LOSS_SEEN latch such a loss. FAST_LOSS_SEEN is set when the clk_fast monitor reports
+clk_fast lost after it has reported clk_fast running since the last ``rst_n``. The loss that the
+monitor assumes in reset, before clk_fast is first seen, does not set it. SAFE_LOSS_SEEN is set
+when the clk_safe monitor reports clk_safe lost after clk_fast has been seen running since the
+last ``rst_n`` and clk_safe has been seen running after that. A CTRL write with LOSS_CLR set
+clears both bits. A loss that is still reported when the clear takes effect, or that is reported
+in the same core cycle as the clear, leaves its bit set. ``rst_n`` clears both bits, and
+``apb_presetn`` and ``cap_rst_n`` do not. A stop of clk_fast shorter than the monitor threshold
+(no edge for 8 clk_safe cycles, 20 ns) is not a loss and sets nothing. The bits follow the
+monitors through a two-flop synchronizer in the core, so a bit reads set a few core cycles after
+its monitor reports the loss.
 
 The microprogram RAM answers only while the sequencer is in HALT, and the twiddle and window RAMs
 only while no FFT runs or waits to run. An access that is refused ends with PSLVERR, writes

@@ -95,7 +95,7 @@ Software loads the twiddle RAM with wr = round(32767 cos(2 pi t / 512)) and
 wi = round(-32767 sin(2 pi t / 512)), and the window RAM with its window in the same Q15 scale.
 
 Block floating point. While a pass writes its results, each lane finds the peak magnitude
-(the largest absolute value of any real or imaginary part of all 512 values, with |-32768| taken
+(the largest absolute value of any real or imaginary part of all 512 values, with -32768 counted
 as 32,768) of what it writes. The peak of pass 0 sets the shift of pass 1, and the peak of pass 9
 is not used. The shift of the next
 pass is h = 2 if the peak is 2^14 or more, h = 1 if it is 2^13 or more, otherwise 0. Every input of
@@ -698,6 +698,30 @@ to the root gates are SLVT. Skew is at most 80 ps in every domain, and the short
 near the root are padded to the lanes' length. The signed-off layout (R6) has 317.6 ps of
 insertion from clk_fast and 324.9 ps from scan_clk in shift, with the core tree on LVT.
 
+Worst setup path
+~~~~~~~~~~~~~~~~
+
+In release 1.0 the worst setup path in fast at SS has +12.0 ps (sign-off setup report of fast at
+SS, ``build/signoff/gusli_cal/timing/fast/SS/setup.rpt``). It starts at
+``lane[1].fft_unit.window_pass``, the lane's copy of the pass kind, which changes only between
+passes, and ends in the first multiplier stage at ``partial_high[2][23]``. The next worst paths
+start at ``coefficient_stage`` (+12.1 ps into ``partial_low``) and at ``window_pass`` again. Both
+registers feed the select in ``butterfly`` that gives products 0 and 2 their window or twiddle
+half, and the select sits ahead of the partial products.
+
+The path is limited by the select's fanout and its wire across the multiplier. ``window_pass``
+drives a BUFx6f and an INVx8, and then one BUFx24 drives 55 loads (53.5 fF). The select reaches
+those loads 150 ps after the clock edge at ``window_pass``, and the rest of the path is the
+partial-product logic. A faster grade would take the select off this path, for example in one
+of these ways:
+
+- A copy of the select register for each partial-product group, so that each copy drives a few
+  loads next to its group.
+- The multipliers of products 0 and 2 chosen ahead of the coefficient register, in registers of
+  their own, as the factor registers of the same stage already are. The pass kind settles at
+  least three cycles before the first operands reach the multipliers, so the earlier choice is
+  exact, and the select leaves the multiplier path.
+
 Idle power
 ----------
 
@@ -770,8 +794,24 @@ and shift took none back. Of the 907 SLVT cells left, 607 are in the clock netwo
 recovered database the sign-off command's slack check gave +12.0 ps of setup and +9.4 ps of
 hold, and its electrical and clock checks passed.
 
+In release 1.0 the step took setup in fast from +21.8 to +12.0 ps at SS, and mon and shift took
+no swap back (``build/flow/reports/7_recover_fast_summary.txt`` and the mon and shift summaries).
+The 12 ps is the floor that recovery keeps by design, not what the layout could reach. A cell is
+offered a higher threshold only while its worst path keeps 12 ps plus the round's budget, and a
+swap that leaves any path below 12 ps is taken back, so the slack of every path with swapped
+cells is spent down to the margin. The five worst clk_fast paths of the sign-off setup report
+lie between +12.0 and +12.3 ps.
+
+This is what the margin leaves for the ECO and later changes:
+
+- The release 1.1 ECO, a functional one, adds its logic in the register file, far from the FFT
+  path, so it does not use the margin of that path.
+- A change on the FFT path has to gain its slack back by undoing swaps on that path. A threshold
+  swap keeps the footprint and the wiring, so this needs no placement or routing. The SLVT share
+  after recovery, 0.69%, leaves room for it under the 25% limit.
+
 Idle power of the signed-off layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Recovery alone left the idle power at SS at 14.4% on R5, and the largest part was the ungated
 branch of the core clock, whose SLVT BUFx12f buffers toggle in every idle cycle. The core tree
@@ -906,3 +946,33 @@ testbench prints a note in place of this check.
      - Analysis fields held across the next step's capture and FFT, reset values of every
        register, and APB reads of results words while the microprogram stores all 128 words
        eight times.
+
+Release 1.1 change
+------------------
+
+Release 1.1 adds the latched clock-loss bits of the interface note (STATUS[11], STATUS[12] and
+CTRL[6]) to ``register_file``. It is built as a functional ECO on release 1.0's routed database.
+``rtl/``, ``tb/`` and release 1.0's flow scripts stay as they are, so ``make`` still rebuilds
+release 1.0. The RTL and bench changes are patches (``eco/rtl.patch``, ``eco/tb.patch``), applied to
+copies under ``build/eco``, and the change is signed off by its own configuration,
+``signoff/gusli_cal_eco.toml``, which includes the locked limits.
+
+The stages run in this order:
+
+- Synthesis of the patched RTL to ``build/eco/1_synth.v``, with release 1.0's script, so every
+  register keeps its name.
+- The functional patch (``eco/cones.py``). The endpoints whose cone changed are found by
+  structure, and only those whose function differs, proved with z3, get the patched cone. A node
+  of that cone is taken from the database where a released net of equal function, also proved,
+  still exists. The rest of the cone is new.
+- ``e1_netlist`` (``eco/netlist.tcl``). The new cells and flops are added, the flops as scan
+  twins that join one scan chain as a group, and cells left without loads are swept.
+- ``e2_place`` (``eco/place.tcl``). The new cells are legalized with every released cell locked.
+- ``e3_route`` (``eco/route.tcl``). The nets on new cells and the released nets that lost a pin
+  are routed again, global and detailed, and the fill is put back.
+- ``e4`` repair rounds. Release 1.0's ``flow/eco.tcl`` runs in shift, mon and fast on extracted
+  parasitics, on the one database.
+- ``7_final``, the netlist, the GDS and the views, all from the ECO database.
+
+Release 1.0's base layout has no spare cells, so the new cells are placed in the base layers and
+the change is not a metal-only ECO.

@@ -492,6 +492,14 @@ def main():
     endpoint_moves = []
     matched = {}
 
+    # Released registers by the structure of their clock net
+    released_clocks = defaultdict(list)
+    for other, (other_type, other_pins) in released.cells.items():
+        if other_type.startswith("DFF") and register_name(other) in database_cells:
+            released_clocks[released_number(other_pins["CLK"][0])].append(database_cells[register_name(other)])
+    for like in released_clocks.values():
+        like.sort()
+
     def new_net(net):
         return "eco_" + re.sub(r"[^A-Za-z0-9_.]", "_", net.replace("\\", ""))
 
@@ -542,10 +550,7 @@ def main():
             if pin in OUTPUT_PINS:
                 entry["pins"].append([pin, ["new", new_net(net)]])
             elif pin == "CLK":
-                clock_number = patched_number(net)
-                like = sorted(database_cells[register_name(other)] for other, (other_type, other_pins) in released.cells.items()
-                              if other_type.startswith("DFF") and released_number(other_pins["CLK"][0]) == clock_number
-                              and register_name(other) in database_cells)
+                like = released_clocks.get(patched_number(net), [])
                 if not like:
                     sys.exit(f"no released register shares the clock of {cell}")
                 clock_like[cell] = like

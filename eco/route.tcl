@@ -37,11 +37,25 @@ foreach name [read_list $report_dir/eco_touched_nets.txt] {
         dict set rerouted $name $net
     }
 }
-foreach net [dict values $rerouted] {
+# The edits were made in an earlier session, and the incremental router takes up only nets that
+# change after it starts. A net with wires loses them; a new net, which has none, is made again
+# under its own name with the same pins.
+foreach name [dict keys $rerouted] {
+    set net [dict get $rerouted $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        continue
     }
+    set pins [$net getITerms]
+    set copy [odb::dbNet_create $block "${name}_eco_copy"]
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $copy
+    }
+    odb::dbNet_destroy $net
+    $copy rename $name
+    dict set rerouted $name $copy
 }
 set file [open $report_dir/eco_rerouted_nets.txt w]
 puts $file [join [lsort [dict keys $rerouted]] "\n"]
@@ -84,6 +98,15 @@ if {[file exists $drc_report]} {
     close $file
 }
 puts "eco: $violations DRC violations after detailed route"
+set unrouted {}
+foreach net [dict values $rerouted] {
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "[llength $unrouted] nets of the patch have no wires: [join [lrange $unrouted 0 9] {, }]"
+}
 if {$violations} {
     error "$violations DRC violations after the ECO route"
 }

@@ -138,4 +138,102 @@ reason = "the APB address is a byte address of 32-bit registers; its two low bit
 [frozen]
 start = "build/flow/7_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # placement: the released cells of bus_read_data[11] and [12]'s cone that lost every load
+    "_106450_", "_106440_", "_106449_", "_106439_", "_106446_",
+    "_106434_", "_106445_", "_106433_", "_106443_", "_106444_",
+    "_106431_", "_106441_", "_106442_", "_106429_", "_106430_",
+    # clock_tree: the new flops of the latched loss flags, on leaves of the core tree
+    "registers.fast_armed$_SDFF_PP0_",
+    "registers.fast_loss_seen$_SDFF_PP0_",
+    "registers.loss_clear$_SDFF_PP0_",
+    "registers.loss_seen_synchronizer.data_out[0]$_SDFF_PP0_",
+    "registers.loss_seen_synchronizer.data_out[1]$_SDFF_PP0_",
+    "registers.loss_seen_synchronizer.meta[0]$_SDFF_PP0_",
+    "registers.loss_seen_synchronizer.meta[1]$_SDFF_PP0_",
+    "registers.safe_armed$_SDFF_PP0_",
+    "registers.safe_loss_seen$_SDFF_PP0_",
+]
 reason = "the cells of the patch's cone that lost every load are removed, and its new flops are new clock sinks"
+
+# TARGETS OF THE PATCH
+# From the patch's size (eco/cones.py, run record): 40 cells, of which 9 flops, 15 released cells
+# swept, and 95 nets on the patch's cells or released nets that lost a pin. Timing repair may add
+# at most one buffer per patch cell, and the router may move as many neighbouring nets again as
+# the patch routes. No released cell may move.
+[[goal]]
+figure = "cells_added"
+max = 80
+
+[[goal]]
+figure = "cells_removed"
+max = 15
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 190
+
+# FAULTS
+# The project's own checks on the release 1.1 database, each run on a copy of the project and its
+# build with one planted fault. The scripts and the patch under tests/faults say 'deliberate test bug' in their first
+# lines. The self-test (make check-selftest) damages the inputs of every own check in its own way.
+[[fault]]
+name = "reset_phase_code"
+patch = "tests/faults/rf_phase_no_reset.patch"
+build = "make eco-sources"
+command = "scripts/reset_sim --rtl --rtl-dir build/eco/rtl --build build/checks_eco/fault_reset"
+says = "rf_phase_code is unknown at the end"
+release = true
+
+[[fault]]
+name = "floorplan_bank_orientation"
+build = "env FAULT_DB=build/eco/e2_place.odb openroad -no_init -no_splash -exit tests/faults/bank_orientation.tcl"
+command = "env CHECK_DB=build/eco/e2_place.odb CHECK_SCAN=0 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "is R0, not MX or R180"
+needs = ["build/eco/e2_place.odb"]
+release = true
+
+[[fault]]
+name = "scan_chain_short"
+build = "python3 tests/faults/short_scan_chain.py build/eco/7_final.v build/eco/scan_chains.txt build/eco/7_final.v"
+command = "scripts/scan_sim --netlist build/eco/7_final.v --chains build/eco/scan_chains.txt --build build/checks_eco/fault_scan"
+says = "walking 1 on scan_out[3] after"
+needs = ["build/eco/7_final.v", "build/eco/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "vt_all_slvt"
+build = "env FAULT_DB=build/eco/7_final.odb openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
+command = "env CHECK_DB=build/eco/7_final.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl"
+says = "is above 25%"
+needs = ["build/eco/7_final.odb"]
+release = true
+
+[[fault]]
+name = "view_missing_pin"
+build = "python3 tests/faults/rename_pin.py build/eco/views/gusli_cal_mon_SS.lib mon_ack mon_ack_damaged"
+command = "env CHECK_VIEWS=build/eco/views CHECK_NETLIST=build/eco/7_final.v openroad -no_init -no_splash -exit scripts/read_views.tcl"
+says = "FAIL gusli_cal_mon_SS.lib: "
+needs = ["build/eco/7_final.v", "build/eco/views/gusli_cal.lef", "build/eco/views/gusli_cal_fast_SS.lib", "build/eco/views/gusli_cal_fast_TT.lib", "build/eco/views/gusli_cal_fast_FF.lib", "build/eco/views/gusli_cal_mon_SS.lib", "build/eco/views/gusli_cal_mon_TT.lib", "build/eco/views/gusli_cal_mon_FF.lib", "build/eco/views/gusli_cal_SS.spef", "build/eco/views/gusli_cal_TT.spef", "build/eco/views/gusli_cal_FF.spef", "build/eco/views/gusli_cal_fast.sdc", "build/eco/views/gusli_cal_mon.sdc", "build/eco/views/gusli_cal_shift.sdc"]
+release = true
+
+[[fault]]
+name = "clock_weak_leaf"
+build = "env FAULT_DB=build/eco/7_final.odb openroad -no_init -no_splash -exit tests/faults/weak_clock_leaf.tcl"
+command = "env BUILD_DIR=build/eco CHECK_DB=build/eco/7_final.odb CHECK_SPEF=build/eco/views/gusli_cal_SS.spef FLOW_MODE=fast FLOW_CORNER=SS THREADS=4 openroad -no_init -no_splash -exit scripts/clock_report.tcl"
+says = "above 80 ps in domain clk_core"
+needs = ["build/eco/7_final.odb", "build/eco/views/gusli_cal_SS.spef"]
+release = true
+
+[[fault]]
+name = "idle_all_slvt"
+build = "env FAULT_DB=build/eco/7_final.odb openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
+command = "env BUILD_DIR=build/eco THREADS=4 scripts/idle_power --db build/eco/7_final.odb --spef build/eco/views/gusli_cal_SS.spef --build build/checks_eco/fault_power"
+says = "of full load at SS, above 14%"
+needs = ["build/eco/7_final.odb", "build/eco/views/gusli_cal_SS.spef"]
+release = true
+

@@ -134,17 +134,18 @@ model-test:
 ECO_CONFIG := signoff/gusli_cal_eco.toml
 ECO_CHECKS := CHECK_BUILD=$(ECO_BUILD) CHECK_OUT=build/checks_eco CHECK_RTL=$(ECO_BUILD)/rtl \
 	FLOORPLAN_DB=$(ECO_BUILD)/e2_place.odb SCAN_DB=$(ECO_BUILD)/e2_place.odb
+# Each configuration's sign-off run goes beside its own checks.
 signoff: $(BUILD)/7_final.gds views runs/routed.png eco-build
 	@mkdir -p build
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j 8 > build/signoff.txt 2>&1 || status=1; \
-	cat build/signoff.txt; \
-	$(MAKE) --no-print-directory signoff-checks 2>&1 | tee build/signoff_checks.txt; \
-	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	signoff run $(ECO_CONFIG) -j 8 > build/signoff_eco.txt 2>&1 || status=1; \
-	cat build/signoff_eco.txt; \
-	$(MAKE) --no-print-directory signoff-checks $(ECO_CHECKS) 2>&1 | tee build/signoff_checks_eco.txt; \
-	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j 8 > build/signoff.txt 2>&1 & job=$$!; \
+	$(MAKE) --no-print-directory signoff-checks > build/signoff_checks.txt 2>&1 || status=1; \
+	wait $$job || status=1; \
+	cat build/signoff.txt build/signoff_checks.txt; \
+	signoff run $(ECO_CONFIG) -j 8 > build/signoff_eco.txt 2>&1 & job=$$!; \
+	$(MAKE) --no-print-directory signoff-checks $(ECO_CHECKS) > build/signoff_checks_eco.txt 2>&1 || status=1; \
+	wait $$job || status=1; \
+	cat build/signoff_eco.txt build/signoff_checks_eco.txt; \
 	exit $$status
 
 signoff-checks:

@@ -216,8 +216,9 @@ the change fixes, and the other four are the review's findings, each fixed in th
      - high
      - SAFE_LOSS_SEEN is armed only after clk_fast has been seen since rst_n and clk_safe has then
        been seen, the qualification that the clock mux already uses.
-     - ``reset_min`` with clk_fast starting late, on RTL and at gate level from random and
-       all-ones starts, and the four-state reset simulation of the patched netlist
+     - The step of ``reset_min`` that stops clk_fast one edge after rst_n falls, so that its
+       domain takes the reset only when clk_fast returns, on RTL and at gate level. Starts from
+       random state catch the fault only in some runs, so this step is what covers it.
    * - CR-3
      - The bench already has twelve runs, the most that the sign-off command takes, so a new run
        fails the design check of the change's configuration.

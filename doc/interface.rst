@@ -306,8 +306,11 @@ when the clk_safe monitor reports clk_safe lost after clk_fast has been seen run
 last ``rst_n`` and clk_safe has been seen running after that. A CTRL write with LOSS_CLR set
 clears both bits. A loss that is still reported when the clear takes effect, or that is reported
 in the same core cycle as the clear, leaves its bit set. ``rst_n`` clears both bits, and
-``apb_presetn`` and ``cap_rst_n`` do not. A stop of clk_fast shorter than the monitor threshold
-(no edge for 8 clk_safe cycles, 20 ns) is not a loss and sets nothing. The bits follow the
+``apb_presetn`` and ``cap_rst_n`` do not. The clk_fast monitor sees clk_fast divided by 8 and
+reports a loss after 8 clk_safe cycles (20 ns) without an edge of that copy, which spans the gap
+in clk_fast and three more of its periods. So a gap of up to 14 ns between two rising edges of
+clk_fast is never a loss, one of 20 ns or more always is, and one in between may be, depending on
+the phases of the two clocks. A gap that is not a loss sets nothing. The bits follow the
 monitors through a two-flop synchronizer in the core, so a bit reads set a few core cycles after
 its monitor reports the loss.
 

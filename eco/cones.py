@@ -519,11 +519,13 @@ def main():
                 reference = ["tie", 1 if cell_type.startswith("TIEHI") else 0]
             elif patched.is_boundary(cell) and register_name(cell) in database_cells:
                 reference = ["pin", database_cells[register_name(cell)], pin]
-            elif not patched.is_boundary(cell) and patched_number(net) in reusable:
+            elif (not patched.is_boundary(cell) and patched_number(net) in reusable
+                  and reusable[patched_number(net)] not in private):
                 reference = ["net", reusable[patched_number(net)]]
-            elif not patched.is_boundary(cell) and any((net, other) not in refused
+            elif not patched.is_boundary(cell) and any((net, other) not in refused and other not in private
                                                        for other in by_value.get(patched_value(net), [])):
-                other = next(other for other in by_value[patched_value(net)] if (net, other) not in refused)
+                other = next(other for other in by_value[patched_value(net)]
+                             if (net, other) not in refused and other not in private)
                 matched[net] = other
                 reference = ["net", other]
             else:
@@ -558,17 +560,34 @@ def main():
             else:
                 entry["pins"].append([pin, resolve(net)])
 
+    # A released net takes at most LOAD_LIMIT of the patch's loads. Beyond that the patch gets a
+    # driver of its own, since a released gate sized for its own loads would slow every path
+    # through it.
+    LOAD_LIMIT = 2
+    private = set()
     while True:
         matched.clear()
         build()
         used = [(net, other) for net, other in matched.items() if references.get(net) == ["net", other]]
-        if not used:
+        if used:
+            proved = equal_functions(functions, released, patched, [(other, net) for net, other in used])
+            wrong = [pair for pair, same in zip(used, proved) if not same]
+            if wrong:
+                refused.update(wrong)
+                continue
+        attached = defaultdict(int)
+        for entry in new_cells.values():
+            for pin, reference in entry["pins"]:
+                if reference[0] == "net":
+                    attached[reference[1]] += 1
+        for move in endpoint_moves:
+            if move[2][0] == "net":
+                attached[move[2][1]] += 1
+        crowded = {net for net, count in attached.items() if count > LOAD_LIMIT}
+        if not crowded:
             break
-        proved = equal_functions(functions, released, patched, [(other, net) for net, other in used])
-        wrong = [pair for pair, same in zip(used, proved) if not same]
-        if not wrong:
-            break
-        refused.update(wrong)
+        private.update(crowded)
+        print(f"cones: released nets given a driver of the patch's own: {', '.join(sorted(crowded))}")
 
     def tcl(value):
         if isinstance(value, list):

@@ -85,8 +85,10 @@ $(ECO_BUILD)/e3_route.odb: $(ECO_STAMPS)/route
 	$(ECO_OPENROAD) eco/route.tcl > $(ECO_LOGS)/e3_route.log 2>&1 || { tail -20 $(ECO_LOGS)/e3_route.log; false; }
 
 # E4: TIMING IN EVERY MODE ON THE ONE DATABASE
-# Release 1.0's timing ECO script, on extracted parasitics, shift, mon and then fast. A mode that
-# meets timing passes the database on unchanged.
+# Release 1.0's timing ECO script, on extracted parasitics, fast, mon and then shift. Fast goes
+# first because its setup margin is the smallest, and the hold buffers of the later rounds sit on
+# paths that fast times as crossings with hundreds of picoseconds to spare. A mode that meets
+# timing passes the database on unchanged.
 define eco11_round
 	FLOW_STEP=extract FLOW_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(ECO_OPENROAD) flow/eco.tcl \
 	    > $(ECO_LOGS)/$(3)_extract.log 2>&1 || { tail -20 $(ECO_LOGS)/$(3)_extract.log; false; }
@@ -96,9 +98,9 @@ endef
 eco-repair: $(ECO_BUILD)/7_final.odb
 $(ECO_BUILD)/7_final.def: $(ECO_BUILD)/7_final.odb ;
 $(ECO_BUILD)/7_final.odb: $(ECO_STAMPS)/repair
-	$(call eco11_round,shift,e3_route,e4_1_repair)
+	$(call eco11_round,fast,e3_route,e4_1_repair)
 	$(call eco11_round,mon,e4_1_repair,e4_2_repair)
-	$(call eco11_round,fast,e4_2_repair,e4_repair)
+	$(call eco11_round,shift,e4_2_repair,e4_repair)
 	cp $(ECO_BUILD)/e4_repair.def $(ECO_BUILD)/7_final.def
 	cp $(ECO_BUILD)/e4_repair.odb $@
 

@@ -804,7 +804,7 @@ lie between +12.0 and +12.3 ps.
 
 This is what the margin leaves for the ECO and later changes:
 
-- The release 1.1 ECO, a functional one, adds its logic in the register file, far from the FFT
+- The release 1.1 ECO, a functional one, adds its logic in the register file, off the FFT
   path, so it does not use the margin of that path.
 - A change on the FFT path has to gain its slack back by undoing swaps on that path. A threshold
   swap keeps the footprint and the wiring, so this needs no placement or routing. The SLVT share

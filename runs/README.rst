@@ -99,9 +99,28 @@ parasitics and the sign-off command's own timing.
      - 0
      - 0
      - 69,797 cells, 9,309.8 um2, 58.2%
+   * - R8A
+     - 80848ee
+     - release 1.1 ECO on R7's database, first patch (40 cells): routed, repaired in shift and mon, stopped in fast
+     - -47.8
+     - -676.2
+     - -11.9 (shift, FF, before repair)
+     - 0
+     - 0
+     - 40 patch cells on R7's 69,797
+   * - R8
+     - 173df9b
+     - release 1.1 ECO on R7's database (48 cells, 10 hold buffers): routed, repaired in every mode, GDS, views, SIGNOFF PASS (29) and every own check
+     - +12.0
+     - 0
+     - +10.0 (every mode, FF)
+     - 0
+     - 0
+     - 69,840 cells, 9,315.7 um2, 58.2%
 
 Records: ``p1_first_placement.rst``, ``r1_first_route.rst``, ``r2_second_route.rst``,
 ``r3_third_route.rst``, ``r4_fourth_route.rst``, ``r4_ir_corrected_limits.rst``,
-``r5_clean_rebuild.rst``, ``r6_clock_lvt.rst``, ``r7_clean_checkout.rst``. ``r5_signoff.txt``,
-``r6_signoff.txt`` and ``r7_signoff.txt`` hold the verdict lines of those sign-off runs and the
-summary lines of the project's checks.
+``r5_clean_rebuild.rst``, ``r6_clock_lvt.rst``, ``r7_clean_checkout.rst``, ``r8_release_1_1_eco.rst``
+(R8A and R8). ``r5_signoff.txt``, ``r6_signoff.txt``, ``r7_signoff.txt`` and ``r8_signoff.txt`` hold
+the verdict lines of those sign-off runs and the summary lines of the project's checks;
+``r8_release_1_0_compared.txt`` is release 1.0's configuration run without ``--record``.

@@ -157,10 +157,11 @@ except = [
 reason = "the cells of the patch's cone that lost every load are removed, and its new flops are new clock sinks"
 
 # TARGETS OF THE PATCH
-# From the patch's size (eco/cones.py, run record): 40 cells, of which 9 flops, 15 released cells
-# swept, and 95 nets on the patch's cells or released nets that lost a pin. Timing repair may add
-# at most one buffer per patch cell, and the router may move as many neighbouring nets again as
-# the patch routes. No released cell may move.
+# Set from the first patch's size (run record R8): 40 cells, of which 9 flops, 15 released cells
+# swept, and 95 nets on the patch's cells or on released nets that lost a pin. Timing repair may
+# add at most one buffer per patch cell, and the router may move as many neighbouring nets again
+# as the patch routes. No released cell may move. The patch as built has 48 cells and 101 nets,
+# since released nets take at most two of its loads.
 [[goal]]
 figure = "cells_added"
 max = 80

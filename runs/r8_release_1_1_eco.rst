@@ -197,15 +197,33 @@ scan targets on ``e2_place.odb``) passed every own check::
 
 The bench with the patch keeps twelve runs, and the main bench alone covers 99.3% of lines and
 98.5% of branches of the patched RTL and catches 96.7% of the 30 mutants and 95.0% of the 20
-control mutants. The gate-level runs passed on the patched synthesis and on the ECO's final
-netlist. Power of the workload at TT is 63.6 mW (63.6 in R7), and the static drop is 2.03%.
+control mutants. The sign-off command's gate-level runs, all twelve from random start states,
+passed on the patched synthesis and on the ECO's final netlist, ``clock_switch`` among them. With
+the gate-level bench of the patched synthesis, all twelve runs also passed from all-zero and
+all-one starts, and the reset and clk_fast loss runs from two more random draws. Power of the workload at TT is 63.6 mW (63.6 in R7), and the static drop is 2.03%.
 
 Release 1.0's configuration was run without ``--record`` on R7's build
 (``runs/r8_release_1_0_compared.txt``), so its record check compared all 21 figures with
 ``runs/signoff.csv`` and passed: release 1.0's figures are unchanged.
 
+The release run, ``signoff run signoff/gusli_cal_eco.toml --release -j 8`` with the files of
+commit 7281870, ran beside the recording run and compared its figures at its end
+(``runs/r8_release.txt``)::
+
+    PASS  faults       7 of 7 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS gusli_cal_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Misses found while testing the bench on damaged copies of the patched RTL: a copy in which
+LOSS_CLR wins over a loss reported in the same cycle passed every run, since at the ports it looks
+like a report one cycle shorter. A copy that arms SAFE_LOSS_SEEN without waiting for clk_fast
+failed the reset_min runs at their late-start step every time, but from random start states only
+in 2 of 5 draws. Draws of mutants with ``--seed`` 2, 3 and 4 left survivors in release 1.0's logic,
+and seed 4 caught 23 of 30; the default draw caught 30 of 30.
+
 Not run: one ``make signoff`` from a clean checkout that builds release 1.0, then the ECO, and
 signs off both. Release 1.0's build took 100 minutes in R7, and the ECO 85 more, so the whole
 target did not fit this session beside the ECO's own runs. Its parts were run: release 1.0's
-configuration without ``--record`` on R7's build (SIGNOFF PASS with the record check comparing all
-21 figures, and every own check passed), and the ECO stages by ``make`` from release 1.0's build.
+configuration without ``--record`` on R7's build (SIGNOFF PASS, with the record check comparing all
+21 figures), release 1.0's own checks on R7's build at commit 7281870 (every one passed, with R7's
+figures), and the ECO stages by ``make`` from release 1.0's build.

@@ -9,46 +9,53 @@ control and raises an alarm on a failed step. The block is one flat level, `gusl
 ASAP7 at 900 MHz at the slow corner, with 21 SRAMs, closed in three modes (`fast`, `mon`,
 `shift`) on one routed database.
 
-![Routed layout of gusli_cal, run R7](runs/routed.png)
+![Routed layout of gusli_cal release 1.1, run R8](runs/eco_routed.png)
 
-**Status: signed off, release 1.0 at commit a4a05fa (run R7).** A fresh clone of 99f4b54, with `build/` a link
-to an empty folder, ran one `make signoff` from synthesis to GDS and views, then the whole sign-off
-command and every one of the project's own checks: SIGNOFF PASS for gusli_cal (28 checks, the lock
-included), every mode and corner met, and every own check passed (`runs/r7_signoff.txt`, record
-`runs/r7_clean_checkout.rst`), in 156 minutes at 8 threads. Its figures and picture equal R6's to
-the last digit. `signoff/pending` is empty. The release run, `signoff run --release` at a4a05fa on
-R7's build, gave SIGNOFF PASS with 30 checks, its seven planted faults caught and the record
-matched (`runs/r7_release.txt`).
+**Status: release 1.1 at commit 7281870 (run R8) passes the sign-off command and every own check
+on the ECO database, but the one `make signoff` from a clean checkout through both releases that
+signs it off has not been run. Release 1.0 stays signed off at commit a4a05fa (run R7).** Release
+1.1 adds latched clock-loss flags to the register file,
+STATUS[11] FAST_LOSS_SEEN, STATUS[12] SAFE_LOSS_SEEN and CTRL[6] LOSS_CLR (`doc/interface.rst`), as
+a functional ECO on release 1.0's routed database. Its configuration `signoff/gusli_cal_eco.toml`
+gave SIGNOFF PASS with 29 checks, the frozen check among them, and every own check passed on the
+ECO database (`runs/r8_signoff.txt`, record `runs/r8_release_1_1_eco.rst`). The release run,
+`signoff run signoff/gusli_cal_eco.toml --release`, gave SIGNOFF PASS with 31 checks, its seven
+planted faults caught on the ECO database and its record matched (`runs/r8_release.txt`).
+Release 1.0's configuration, run without `--record`, compared its 21 figures with
+`runs/signoff.csv` and passed (`runs/r8_release_1_0_compared.txt`). `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure is from R7 at commit 99f4b54 unless the row says otherwise. Timing and power figures
-that involve the SRAMs rest on their typical-only views and are estimates.
+Figures of release 1.1 are from R8 at commit 7281870 and those of release 1.0 from R7 at commit
+99f4b54. Timing and power figures that involve the SRAMs rest on their typical-only views and are
+estimates.
 
-| Target | Limit | R7 | Met |
-|---|---|---|---|
-| FFT of four channels, start to done seen | at most 2,650 core cycles | 2,633 (`FIGURE fft_cycles`, bench workload) | yes |
-| Setup, SS, fast / mon / shift | slack at least 0 | +12.0 / +422.2 / +818.3 ps | yes |
-| Hold, FF, fast and mon / shift | slack at least 0 | +11.1 / +10.6 ps | yes |
-| Skew per domain, SS | at most 80 ps | core 67.0 (fast, mon, shift), clk_cap 22.4, clk_safe 3.9, pclk 2.5, clk_fast 1.1 ps | yes |
-| Insertion delay from each clock port, SS | at most 350 ps | clk_fast 317.6, clk_safe 315.9 (mon), scan_clk 324.9 (shift), clk_cap 175.7, pclk 102.2 ps | yes |
-| Clock slew at register clock pins (sign-off) | at most 60 ps | 38.8 ps | yes |
-| Idle standard-cell power | at most 14% of full load at SS and TT | 13.52% at SS, 12.06% at TT | yes |
-| Power, workload at TT | none | 63.6 mW | |
-| Static IR drop per rail, from the M9 pins | at most 2.5% | 2.03% VDD, 1.86% VSS | yes |
-| SLVT share | at most 25% of cells | 0.69% of 69,797 cells | yes |
-| Outline | at most 30,500 um2, 1.3:1, 53% at start | 198.5 x 153.1 um, 30,389 um2; 58.2% of the core routed | yes |
-| Signal routing | M1 to M7 | M2 to M7 (M1 pin access only) | yes |
-| DRC, LVS, routing | no violation | pass | yes |
-| Line and branch coverage | at least 90% | 99.3% lines, 98.5% branches | yes |
-| Mutants | 85% of 30, 70% of 20 control | 100%, 100% (96.7%, 95.0% by the main bench alone) | yes |
-| Scan shift through all 8 chains | every chain flushes | pass, 992 to 999 flops a chain | yes |
-| Four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | yes |
-| Hand-off views read back | every view | 14 of 14 | yes |
-| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 6 of 6 steps pass in 19 minutes at 4 threads, commit df023d7 (beside the release run) | yes |
+| Target | Limit | R8 (release 1.1) | R7 (release 1.0) | Met |
+|---|---|---|---|---|
+| FFT of four channels, start to done seen | at most 2,650 core cycles | 2,633 | 2,633 (`FIGURE fft_cycles`, bench workload) | yes |
+| Setup, SS, fast / mon / shift | slack at least 0 | +12.0 / +314.3 / +818.3 ps | +12.0 / +422.2 / +818.3 ps | yes |
+| Hold, FF, fast and mon / shift | slack at least 0 | +10.0 / +10.0 ps | +11.1 / +10.6 ps | yes |
+| Skew per domain, SS | at most 80 ps | core 67.6 | core 67.0, clk_cap 22.4, clk_safe 3.9, pclk 2.5, clk_fast 1.1 ps | yes |
+| Insertion delay from each clock port, SS | at most 350 ps | clk_fast 318.1, scan_clk 325.4 (shift) | clk_fast 317.6, clk_safe 315.9 (mon), scan_clk 324.9 (shift), clk_cap 175.7, pclk 102.2 ps | yes |
+| Clock slew at register clock pins (sign-off) | at most 60 ps | 38.8 ps | 38.8 ps | yes |
+| Idle standard-cell power | at most 14% of full load at SS and TT | 13.60% at SS, 12.14% at TT | 13.52% at SS, 12.06% at TT | yes |
+| Power, workload at TT | none | 63.6 mW | 63.6 mW | |
+| Static IR drop per rail, from the M9 pins | at most 2.5% | 2.03% VDD, 1.86% VSS | 2.03% VDD, 1.86% VSS | yes |
+| SLVT share | at most 25% of cells | 0.71% of 69,840 cells | 0.69% of 69,797 cells | yes |
+| Outline | at most 30,500 um2, 1.3:1, 53% at start | unchanged, 58.2% of the core | 198.5 x 153.1 um, 30,389 um2; 58.2% of the core routed | yes |
+| Signal routing | M1 to M7 | M2 to M7 | M2 to M7 (M1 pin access only) | yes |
+| DRC, LVS, routing | no violation | pass | pass | yes |
+| Line and branch coverage | at least 90% | 99.3%, 98.5% (patched RTL) | 99.3% lines, 98.5% branches | yes |
+| Mutants | 85% of 30, 70% of 20 control | 100%, 100% (96.7%, 95.0% by the main bench alone) | 100%, 100% (96.7%, 95.0% by the main bench alone) | yes |
+| Scan shift through all 8 chains | every chain flushes | pass, 992 to 1,008 flops a chain | pass, 992 to 999 flops a chain | yes |
+| Four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | pass on RTL and synthesized netlist | yes |
+| Hand-off views read back | every view | 14 of 14 | 14 of 14 | yes |
+| ECO: cells added / removed / moved, nets rerouted | at most 80 / 15 / 0 / 190 | 58 / 15 / 0 / 177 | | yes |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 7 of 7 steps pass in 19 minutes at 4 threads, commit 173df9b | | yes |
 
-Skew and insertion delay per domain and clock port, from `make check-clocks` on R7 (ps; "no
-sinks" where that clock reaches no register of the domain in that mode):
+Skew and insertion delay per domain and clock port of release 1.0, from `make check-clocks` on R7
+(ps; "no sinks" where that clock reaches no register of the domain in that mode). R8 differs by at
+most 0.6 ps in skew and 0.5 ps in insertion (run record R8):
 
 | Skew, domain (clock) | fast SS | fast FF | mon SS | mon FF | shift SS | shift FF |
 |---|---|---|---|---|---|---|
@@ -116,7 +123,7 @@ as its reason (`doc/design_review.rst`, case found after RTL freeze): `mon_ack` 
 single clk_safe flop, since the old two-domain AND could glitch into a receiver's synchronizer
 (86a54e9).
 
-## Release
+## Release 1.0
 
 **Release 1.0 is commit a4a05fa.** In R7's clean checkout, updated from 99f4b54 to a4a05fa (the
 commits between change documents, the fault entries and the self-test only), `make` found every
@@ -157,11 +164,71 @@ and idle power at SS (13.52% of 14%). Skew, insertion, clock slew, idle power, s
 the reset simulation, the SLVT share, the floorplan and the view read-back are the project's own
 checks (`make signoff-checks`), not the sign-off command's.
 
+## Release 1.1
+
+**Release 1.1 is commit 7281870**, not yet signed off by a whole `make signoff`. It changes one thing seen at the ports: STATUS[11]
+FAST_LOSS_SEEN and STATUS[12] SAFE_LOSS_SEEN latch a loss of clk_fast or clk_safe that the
+presence monitors report, until CTRL[6] LOSS_CLR or `rst_n`, so a clock stop between two STATUS
+reads leaves a trace (`doc/interface.rst`, Control and status registers). No port, no other
+register, `mon_ack`, the alarm and the clock switch are unchanged. The change review's four
+findings and their tests are in `doc/design_review.rst`.
+
+It is built as a functional ECO on release 1.0's routed database, the way a block owner would
+after a freeze (`doc/plan.rst`, Release 1.1 change). `rtl/`, `tb/` and release 1.0's flow scripts
+stay as they are, and `rtl/` is locked, so `make` still rebuilds release 1.0 bit for bit. The RTL
+and bench changes are `eco/rtl.patch` and `eco/tb.patch`, which make applies to copies under
+`build/eco/`. `make eco-build` then runs, from `build/flow/7_final.odb`: the patched synthesis, the
+functional patch (`eco/cones.py`: 2 of 371 restructured endpoints changed in function, proved by
+z3; 48 cells of which 9 flops, 15 released cells swept), `e1_netlist`, `e2_place`, `e3_route`, three
+repair rounds in fast, mon and shift on the one database (10 hold buffers), and the final
+database, GDS, netlist and views under `build/eco/`. The base has no spare cells, so the change
+touches the base layers. The hand-off views of release 1.1 are those under `build/eco/`
+(`doc/integration.rst`).
+
+What is signed off for release 1.1, by `signoff run signoff/gusli_cal_eco.toml` (the same locked
+limits, a [frozen] table on release 1.0's database, goals on the frozen figures) and by the own
+checks with `CHECK_BUILD=build/eco`: everything that release 1.0's sign-off covers, on the ECO
+database and the patched RTL, and that ports, pins, pin order, outline, every released cell's
+place and the clock tree are kept, except the 15 swept cells and the 9 new flops. The release run
+on the ECO database (`runs/r8_release.txt`) gave:
+
+    PASS  faults       7 of 7 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS gusli_cal_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its [[fault]] entries plant the same seven damages as release 1.0's, in copies of the ECO's
+build (the reset fault through the patched RTL, the floorplan fault in `e2_place.odb`), so each
+own check is seen to fail on the release 1.1 database. The main bench alone covers 99.3% of lines
+and 98.5% of branches of the patched RTL and catches 96.7% and 95.0% of the mutants, and
+`clock_switch` passed on the patched RTL and on both netlists.
+
+Open for release 1.1:
+
+- One `make signoff` from a clean checkout, building release 1.0 and then the ECO and signing off
+  both, was not run. Release 1.0's build alone took 100 minutes in R7. Its parts were run: the ECO
+  by `make` from R7's build, release 1.0's configuration without `--record` on R7's build, and each
+  configuration's own checks.
+- The rule that a loss reported in the cycle of a clear wins over the clear cannot be seen at the
+  ports, since the set term holds for the whole loss. A damaged copy in which the clear wins
+  passed the bench. No formal or white-box check of it was written.
+- Review case CR-2 is covered by the reset_min step that starts clk_fast late. Gate-level runs from
+  random start states catch its damage only in some draws.
+- Other draws of mutants than the sign-off command's default (`--seed` 2, 3 and 4 on the patched
+  RTL) left survivors in release 1.0's logic (scan clock muxes, the clock join, monitor counters,
+  capture gap and drop, the analysis accept flag, the microprogram chip enable, the timer set and
+  two register file requests), and seed 4 caught 23 of 30, under the 85% bar. The default draw
+  catches 30 of 30. No better tests were written for them yet.
+- The goals on the frozen figures were set from the first patch (40 cells, 95 nets) before the
+  limit of two patch loads on a released net took it to 48 cells and 101 nets.
+- Mon setup falls from +422.2 to +314.3 ps on the max-delay bound into release 1.0's synchronizer
+  of the loss flags, which shares its source net with the new synchronizer's hold buffers.
+
 ## Closed and open
 
 Closed: the specification, reference model and review tables (`doc/`), the full RTL, the bench
 with every review test in, the constraints of the three modes, the flow from synthesis through
-scan, clock tree, routing, ECO, leakage recovery, GDS and views, CI, and the project's own checks.
+scan, clock tree, routing, ECO, leakage recovery, GDS and views, CI, and the project's own checks;
+for release 1.1, the patches, the functional ECO stages and the ECO's configuration.
 
 Noticed and left alone:
 
@@ -187,8 +254,8 @@ each of them but the scan chain list (`tests/faults/`).
 
 The project needs these installed tools: the `signoff` command (the project's sign-off), Yosys
 with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`),
-Python 3 with NumPy, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME/platforms/asap7`, read in place.
+Python 3 with NumPy, GNU make, patch, rsync, z3 (the ECO's proofs), and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read in place.
 
 ## Use
 
@@ -197,7 +264,9 @@ Python 3 with NumPy, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts i
 | `bash .ci/run` | The test command: runs `make ci` |
 | `make ci` | Model self-checks, the bench with mutants under `signoff`, the flow through global placement with its checks, the early sign-off run and the floorplan and reset checks |
 | `make` | Synthesis to the final database `7_final.odb`, its GDS and netlist, and the hand-off views, under `build/flow/` |
-| `make signoff` | Everything from a clean checkout, the whole `signoff run`, then the project's own checks |
+| `make eco-build` | Release 1.1: the patched sources, synthesis and the ECO stages on release 1.0's database, its GDS, netlist and views, under `build/eco/` |
+| `make signoff` | Everything from a clean checkout for both releases, each configuration's `signoff run` without `--record` beside its own checks |
+| `make signoff-record` | One `signoff run` that records its figures in `runs/signoff.csv` (`RECORD_CONFIG`, the ECO's by default) |
 | `python3 model/generate_cases.py` | Rewrites the bench cases in `tests/cases/` from the reference model |
 
 A stage is redone when the content of its inputs changes. Runs are pinned at 8 threads.
@@ -213,7 +282,8 @@ A stage is redone when the content of its inputs changes. Runs are pinned at 8 t
 | `sim/` | Behavioural models of the three SRAM macros |
 | `constraints/` | SDC of the modes `fast`, `mon` and `shift` |
 | `flow/` | Synthesis, floorplan, power grid, placement, scan, clock tree, routing, ECO, leakage recovery, finish, views |
+| `eco/` | Release 1.1: RTL and bench patches, the functional patch and the ECO stages |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, locked limits and pending items |
+| `signoff/` | Sign-off configurations of release 1.0 and 1.1, locked limits and pending items |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Runs table, run records and layout pictures |

@@ -97,7 +97,8 @@ include eco/eco.mk
 # CONTINUOUS INTEGRATION
 # The bench with mutants, the model's self-checks, the flow through global placement with its
 # checks, the early sign-off run on the placed database and the floorplan targets. The release 1.1
-# configuration's bench and mutants run on the patched RTL beside the flow.
+# configuration's bench and mutants run on the patched RTL beside the flow, and the proofs of the
+# loss flags' set and clear rules after it.
 SIGNOFF_CONFIG := signoff/gusli_cal.toml
 .PHONY: ci model-test signoff signoff-checks signoff-record
 ci:
@@ -120,6 +121,7 @@ ci:
 	run signoff-early signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_1_global.odb -j 4; \
 	run floorplan $(MAKE) --no-print-directory check-floorplan; \
 	run reset $(MAKE) --no-print-directory check-reset; \
+	run loss-flags $(MAKE) --no-print-directory check-loss-flags check-loss-flags-selftest; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -143,7 +145,9 @@ signoff: $(BUILD)/7_final.gds views runs/routed.png eco-build
 	wait $$job || status=1; \
 	cat build/signoff.txt build/signoff_checks.txt; \
 	signoff run $(ECO_CONFIG) -j 8 > build/signoff_eco.txt 2>&1 & job=$$!; \
-	$(MAKE) --no-print-directory signoff-checks $(ECO_CHECKS) > build/signoff_checks_eco.txt 2>&1 || status=1; \
+	( result=0; $(MAKE) --no-print-directory signoff-checks $(ECO_CHECKS) || result=1; \
+	  $(MAKE) --no-print-directory check-loss-flags || result=1; exit $$result ) \
+	    > build/signoff_checks_eco.txt 2>&1 || status=1; \
 	wait $$job || status=1; \
 	cat build/signoff_eco.txt build/signoff_checks_eco.txt; \
 	exit $$status

@@ -127,3 +127,10 @@ $(ECO_VIEWS)/gusli_cal_mon_%.lib: $(ECO_VIEWS)/gusli_cal_%.spef $(ECO_STAMPS)/vi
 runs/eco_routed.png: $(ECO_STAMPS)/picture
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(ECO_BUILD)/7_final.odb IMAGE_FILE=$@ $(ECO_OPENROAD) flow/layout_image.tcl \
 	    > $(ECO_LOGS)/layout_image_routed.log 2>&1
+
+# SET AND CLEAR RULES OF THE LATCHED LOSS FLAGS
+.PHONY: check-loss-flags check-loss-flags-selftest
+check-loss-flags: $(ECO_BUILD)/sources.done eco/loss_flags
+	eco/loss_flags --rtl-dir $(ECO_BUILD)/rtl --work build/checks_eco/loss_flags
+check-loss-flags-selftest: $(ECO_BUILD)/sources.done eco/loss_flags eco/loss_flags_selftest
+	eco/loss_flags_selftest $(ECO_BUILD)/rtl build/checks_eco/loss_flags_selftest

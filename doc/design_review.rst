@@ -234,6 +234,14 @@ the change fixes, and the other four are the review's findings, each fixed in th
        recorded only on purpose (make signoff-record), and the file is committed.
      - The record check of release 1.0's configuration in make signoff, against runs/signoff.csv
 
+A loss that is reported in the cycle of a clear must win over the clear. The bench cannot see
+this at the ports, because the set term holds for the whole loss and sets the bit again one
+cycle later, and a copy in which the clear wins passed it. We prove the rule on the register's
+next-state logic instead. ``eco/loss_flags`` takes one clock step from any state of the patched
+register file and proves the set, hold, clear, arming and reset rules of both bits, and that
+STATUS reads them (23 proofs). Its selftest damages three copies (the clear wins, the
+synchronizer resets to "seen", clk_safe is armed before clk_fast) and sees each one fail.
+
 The review's fifth point, that a configuration with a name of its own fails the lock check unless
 a limits file of that name is locked, does not hold. A configuration of another name that includes
 the locked limits file passes the lock check, with rtl/ locked too, so the change's own targets

@@ -17,7 +17,15 @@
  
    localparam int RamMicroprogram = 0;
    localparam int RamTwiddle      = 1;
-@@ -446,6 +449,8 @@
+@@ -69,6 +72,7 @@
+   localparam int CondFft      = 4;
+   localparam int CondAnalysis = 5;
+   localparam int CondLoopZero = 7;
++  localparam int CondTimerZero = 8;
+   localparam int CondAlways   = 9;
+ 
+   localparam int SrcLimits  = 8;
+@@ -446,6 +450,8 @@
          outputs_in_reset = 1'b0;
        end
      join_none
@@ -26,7 +34,7 @@
    endtask
  
    task automatic capture_reset(input int cycles);
-@@ -502,8 +507,10 @@
+@@ -502,8 +508,10 @@
      #200;
      outputs_in_reset = 1'b0;
      check_reset_state();
@@ -38,7 +46,7 @@
    endtask
  
    task automatic check_reset_state();
-@@ -519,7 +526,8 @@
+@@ -519,7 +527,8 @@
        fail($sformatf("STATUS 0x%08h: not HALTED after reset", value));
      if (value[StatusAlarm] || value[StatusFault] || value[StatusFail] || value[StatusStart])
        fail($sformatf("STATUS 0x%08h: flags set after reset", value));
@@ -48,7 +56,7 @@
      expect_register(AddrStepCount, 32'h0000_FFFF, 32'h0, "STEP_COUNT after reset");
      expect_register(AddrDropCount, 32'h0000_FFFF, 32'h0, "DROP_COUNT after reset");
      expect_register(AddrRamAddr, 32'h0000_03FF, 32'h0, "RAM_ADDR after reset");
-@@ -533,7 +541,7 @@
+@@ -533,7 +542,7 @@
    task automatic start_program(input logic [31:0] ctrl_value);
      ctrl_base = ctrl_value & 32'h00FF_FF04;
      apb_write(AddrCtrl, ctrl_base);
@@ -57,7 +65,7 @@
      apb_write(AddrCtrl, ctrl_base | (32'h1 << CtrlRun));
    endtask
  
-@@ -546,6 +554,31 @@
+@@ -546,6 +555,31 @@
      apb_write(AddrCtrl, ctrl_base | (32'h1 << bit_index));
    endtask
  
@@ -89,7 +97,7 @@
    task automatic wait_halted(input int limit_ns);
      logic [31:0] status;
      realtime started;
-@@ -984,6 +1017,7 @@
+@@ -984,6 +1018,7 @@
      wait_core_clock(on_safe, 2000);
      read_status(status);
      check_equal("STATUS.ON_SAFE", status[StatusOnSafe], on_safe);
@@ -97,7 +105,7 @@
    endtask
  
    int mon_ack_rises = 0;
-@@ -1185,20 +1219,81 @@
+@@ -1185,34 +1220,118 @@
               moves_on_safe, moves_on_fast);
      if (moves_on_safe < 24 || moves_on_fast < 24)
        fail("too few RF output moves judged across the switches");
@@ -106,6 +114,26 @@
      expect_mon_ack_moves(54);
    endtask
  
++  // CLK_SAFE STOPS
++  // The clk_safe monitor sees clk_safe divided by two, so stops after an even and after an odd
++  // count of rising edges leave that copy at opposite levels. A parity below 0 takes the next edge.
++  int safe_edges = 0;
++
++  always @(posedge clk_safe) safe_edges++;
++
++  task automatic stop_safe_clock(input bit level, input int parity, output int stopped_parity);
++    do begin
++      @(posedge clk_safe);
++      #0.1;
++    end while (parity >= 0 && (safe_edges + int'(level)) % 2 != parity);
++    safe_stop_level = level;
++    safe_run = 1'b0;
++    #10;
++    stopped_parity = safe_edges % 2;
++    if (parity >= 0 && stopped_parity != parity)
++      fail($sformatf("clk_safe stopped after %0d edges, not at parity %0d", safe_edges, parity));
++  endtask
++
    // LOSS OF CLK_FAST
 -  task automatic lose_fast_clock(input bit level);
 +  // With clearing set, LOSS_CLR is written back to back from the stop until the core has moved
@@ -181,7 +209,11 @@
    endtask
  
    task automatic test_fast_loss();
-@@ -1208,11 +1303,12 @@
+     logic [31:0] status;
++    int          first_parity;
++    int          stopped_parity;
+     power_up();
+     mon_ack_moves = 0;
      load_case(case_name("short"));
      load_case_rams();
  
@@ -195,7 +227,7 @@
      finish_program(300000);
      check_case_end();
  
-@@ -1220,28 +1316,56 @@
+@@ -1220,50 +1339,97 @@
      wait_core_clock(1'b0, 3000);
      read_status(status);
      check_equal("STATUS.ON_SAFE with clk_fast back", status[StatusOnSafe], 1'b0);
@@ -237,37 +269,56 @@
      fast_run = 1'b1;
      wait_core_clock(1'b0, 3000);
 +    expect_loss_flags(1'b0, 1'b0, "once clk_fast is first seen after rst_n");
-+
+ 
+-    // loss of clk_safe in MON moves the core to clk_fast
+-    mon_req = 1'b1;
+-    wait_core_clock(1'b1, 2000);
+-    safe_stop_level = 1'b0;
+-    safe_run = 1'b0;
 +    // loss of clk_safe on clk_fast, with a clear while it is still lost
-+    safe_stop_level = 1'($urandom_range(0, 1));
-+    safe_run = 1'b0;
-+    #200;
-+    read_status(status);
++    stop_safe_clock(1'($urandom_range(0, 1)), -1, first_parity);
+     #200;
+     read_status(status);
+-    check_equal("STATUS.ON_SAFE with clk_safe stopped", status[StatusOnSafe], 1'b0);
+-    check_equal("STATUS.SAFE_LOST with clk_safe stopped", status[StatusSafeLost], 1'b1);
+-    expect_register(AddrLimits, 32'hFFFF_FFFF, limits_shadow[0], "limits word 0 on clk_fast in MON");
 +    check_equal("STATUS.ON_SAFE with clk_safe stopped on clk_fast", status[StatusOnSafe], 1'b0);
 +    check_equal("STATUS.SAFE_LOST with clk_safe stopped on clk_fast", status[StatusSafeLost], 1'b1);
 +    check_loss_flags(status, 1'b0, 1'b1, "with clk_safe stopped on clk_fast");
 +    clear_loss_flags(1'b0, 1'b1, "with clk_safe stopped");
-+    safe_run = 1'b1;
+     safe_run = 1'b1;
+-    #500;
+-    read_status(status);
+-    check_equal("STATUS.ON_SAFE with clk_safe back", status[StatusOnSafe], 1'b1);
 +    wait_status_bit(StatusSafeLost, 1'b0, 2000);
 +    expect_loss_flags(1'b0, 1'b1, "with clk_safe back");
 +    clear_loss_flags(1'b0, 1'b0, "with clk_safe back");
- 
-     // loss of clk_safe in MON moves the core to clk_fast
-     mon_req = 1'b1;
-@@ -1252,6 +1376,7 @@
-     read_status(status);
-     check_equal("STATUS.ON_SAFE with clk_safe stopped", status[StatusOnSafe], 1'b0);
-     check_equal("STATUS.SAFE_LOST with clk_safe stopped", status[StatusSafeLost], 1'b1);
-+    check_loss_flags(status, 1'b0, 1'b1, "with clk_safe stopped in MON");
-     expect_register(AddrLimits, 32'hFFFF_FFFF, limits_shadow[0], "limits word 0 on clk_fast in MON");
-     safe_run = 1'b1;
-     #500;
-@@ -1260,10 +1385,25 @@
++
++    // loss of clk_safe in MON moves the core to clk_fast, stopped low and then high
++    // The low stop leaves clk_safe's divided copy at the other level than the loss above, so that
++    // one of the two losses is seen with the copy high. The high stop leaves the clk_safe gate
++    // output high, so only the mask stops it.
++    mon_req = 1'b1;
      wait_core_clock(1'b1, 2000);
++    for (int level = 0; level < 2; level++) begin
++      stop_safe_clock(1'(level), level == 0 ? 1 - first_parity : -1, stopped_parity);
++      #200;
++      read_status(status);
++      check_equal($sformatf("STATUS.ON_SAFE with clk_safe stopped at %0d", level), status[StatusOnSafe], 1'b0);
++      check_equal($sformatf("STATUS.SAFE_LOST with clk_safe stopped at %0d", level), status[StatusSafeLost], 1'b1);
++      check_loss_flags(status, 1'b0, 1'b1, $sformatf("with clk_safe stopped at %0d in MON", level));
++      expect_register(AddrLimits, 32'hFFFF_FFFF, limits_shadow[0], "limits word 0 on clk_fast in MON");
++      safe_run = 1'b1;
++      #500;
++      read_status(status);
++      check_equal("STATUS.ON_SAFE with clk_safe back", status[StatusOnSafe], 1'b1);
++      wait_core_clock(1'b1, 2000);
++    end
      mon_req = 1'b0;
      wait_core_clock(1'b0, 2000);
-+    expect_loss_flags(1'b0, 1'b1, "after a clk_safe loss in MON");
-     expect_mon_ack_moves(8);
+-    expect_mon_ack_moves(8);
++    expect_loss_flags(1'b0, 1'b1, "after two clk_safe losses in MON");
++    expect_mon_ack_moves(10);
    endtask
  
    // RESETS ALONE
@@ -288,7 +339,7 @@
    task automatic test_reset_alone();
      logic [31:0] data;
      logic [31:0] status;
-@@ -1276,6 +1416,7 @@
+@@ -1276,6 +1442,7 @@
      power_up();
      load_case(case_name("short"));
      load_case_rams();
@@ -296,7 +347,7 @@
  
      // rst_n alone in MON, in mid-capture, with APB traffic
      ctrl_base = params[1] & 32'h00FF_FF00;
-@@ -1321,8 +1462,9 @@
+@@ -1321,8 +1488,9 @@
                                first_cycles, error));
      read_status(status);
      check_equal("STATUS.HALTED after rst_n", status[StatusHalted], 1'b1);
@@ -307,7 +358,7 @@
      if (rf_nco_freq !== '0 || rf_phase_code !== '0 || rf_trim_addr !== '0 || rf_trim_data !== '0 ||
          alarm !== 1'b0)
        fail("RF words or alarm not cleared by rst_n");
-@@ -1331,6 +1473,7 @@
+@@ -1331,6 +1499,7 @@
      sequencer_quiet = 1'b0;
  
      // cap_rst_n alone in mid-capture, then apb_presetn alone in mid-traffic
@@ -315,7 +366,7 @@
      u_monitor.restart();
      start_program(params[1]);
      wait_mid_capture(60000);
-@@ -1339,6 +1482,7 @@
+@@ -1339,6 +1508,7 @@
      if (error)
        fail("STATUS read in the first cycle after cap_rst_n answered PSLVERR");
      check_equal("STATUS.FAULT after cap_rst_n in a capture", status[StatusFault], 1'b1);
@@ -323,7 +374,7 @@
      expect_register(AddrDropCount, 32'hFFFF, 32'h0, "DROP_COUNT after cap_rst_n");
  
      wait_status_bit(StatusFft, 1'b1, 60000);
-@@ -1370,6 +1514,7 @@
+@@ -1370,6 +1540,7 @@
                                first_cycles, error));
      if (mon_ack !== 1'b0)
        fail("core clock moved during apb_presetn");
@@ -331,7 +382,7 @@
      finish_program(300000);
      check_case_end();
      read_status(status);
-@@ -1377,6 +1522,8 @@
+@@ -1377,6 +1548,8 @@
      pulse_ctrl(CtrlFaultClr);
      read_status(status);
      check_equal("STATUS.FAULT after FAULT_CLR", status[StatusFault], 1'b0);
@@ -340,7 +391,7 @@
    endtask
  
    // MINIMUM RESETS
-@@ -1439,6 +1586,7 @@
+@@ -1439,6 +1612,7 @@
        expect_register(AddrRamAddr, 32'h3FF, {22'h0, ram_address_shadow},
                        $sformatf("RAM_ADDR after %s reset in cycle %0d and a write in the first cycle after it (%0d cycles, PSLVERR %0d)",
                                  reset_name, cycle, first_cycles, first_error));
@@ -348,23 +399,42 @@
        apb_read(AddrLimits + 12'(4 * word), data);
        if (!u_apb.aborted && !error && data !== new_value)
          fail($sformatf("limits write completed before a reset in cycle %0d but word reads 0x%08h",
-@@ -1467,6 +1615,32 @@
+@@ -1467,6 +1641,51 @@
      outputs_in_reset = 1'b0;
    endtask
  
 +  // clk_fast stops one edge after rst_n falls, so its domain has the reset in its first
 +  // synchronizer flop only. It takes the reset when clk_fast returns, long after rst_n has ended,
 +  // and its clk_safe monitor then starts again from "not seen" although clk_safe never stopped.
++  // The clk_fast gate enable is left high, so the clk_safe gate may open only once clk_fast is
++  // masked: two reset synchronizer flops, the three cycles of the mask and the acknowledge flop
++  // put the rise of mon_ack at the sixth rising edge of clk_safe after rst_n falls or later.
++  localparam int ResetAckEdges = 6;
++
++  int safe_edges_at_ack = 0;
++
++  always @(posedge mon_ack) safe_edges_at_ack = safe_edges;
++
 +  task automatic reset_with_fast_stopping();
 +    logic [31:0] status;
++    int          edges_at_reset;
 +    @(posedge clk_fast);
 +    #0.1;
++    if (mon_ack !== 1'b0)
++      fail("mon_ack high before a core reset on clk_fast");
 +    outputs_in_reset = 1'b1;
 +    rst_n = 1'b0;
++    edges_at_reset = safe_edges;
 +    @(posedge clk_fast);
 +    fast_stop_level = 1'b0;
 +    fast_run = 1'b0;
 +    #(CoreResetPs / 1000.0);
++    if (mon_ack !== 1'b1)
++      fail("mon_ack low at the end of a core reset with clk_fast stopped");
++    $display("mon_ack rose at clk_safe edge %0d after rst_n fell", safe_edges_at_ack - edges_at_reset);
++    if (safe_edges_at_ack - edges_at_reset < ResetAckEdges)
++      fail($sformatf("mon_ack rose at clk_safe edge %0d after rst_n fell with clk_fast stopped, expected %0d or later",
++                     safe_edges_at_ack - edges_at_reset, ResetAckEdges));
 +    rst_n = 1'b1;
 +    ram_address_shadow = '0;
 +    #300;
@@ -381,7 +451,7 @@
    task automatic test_reset_min();
      logic [31:0] data;
      logic [31:0] status;
-@@ -1511,9 +1685,11 @@
+@@ -1511,18 +1730,24 @@
      sweep_reset_over_transfer(1'b1, 2);
      fast_run = 1'b1;
      wait_core_clock(1'b0, 3000);
@@ -393,3 +463,284 @@
  
      // every reset together at its minimum length
      all_resets_at_minimum();
+     check_reset_state();
+     wait_core_clock(1'b0, 3000);
+ 
+-    // a short measurement with a minimum cap_rst_n in mid-capture
++    // a short measurement in MON with a minimum cap_rst_n in mid-capture
++    // On clk_safe the read sides leave reset while the write sides are still in it, and their
++    // first samples arrive while the read pointers settle. None of them may be dropped.
+     load_case(case_name("short"));
+     load_case_rams();
++    mon_req = 1'b1;
++    wait_core_clock(1'b1, 2000);
+     u_monitor.restart();
+     start_program(params[1]);
+     wait_mid_capture(60000);
+@@ -1531,6 +1756,9 @@
+     check_case_end();
+     read_status(status);
+     check_equal("STATUS.FAULT after a minimum cap_rst_n", status[StatusFault], 1'b1);
++    expect_register(AddrDropCount, 32'hFFFF, 32'h0, "DROP_COUNT after a minimum cap_rst_n in MON");
++    mon_req = 1'b0;
++    wait_core_clock(1'b0, 3000);
+   endtask
+ 
+   // APB ERRORS
+@@ -1751,11 +1979,30 @@
+ 
+   // FULL-SCALE TONES
+   task automatic test_fullscale();
++    logic [31:0] status;
+     power_up();
+     load_case(case_name("fullscale_rect"));
+     load_case_rams();
+-    run_case_program(300000, 1'b1);
++
++    // The last sample of channel 2 is missing, so that channel alone repeats its capture from the
++    // next frame start. Under the rectangular window every sample counts in the results.
++    fork
++      run_case_program(300000, 1'b1);
++      begin
++        // The polls leave the bus free between reads, since the program is started on it.
++        wait (rf_update_count > 0);
++        do begin
++          #50;
++          read_status(status);
++        end while (!status[StatusCapture]);
++        wait_frame(0);
++        wait_frame(509);
++        drop_sample(4'b0100);
++      end
++    join
+     check_case_end();
++    read_status(status);
++    check_equal("STATUS.FAULT after the last sample of channel 2 went missing", status[StatusFault], 1'b1);
+ 
+     core_reset(CoreResetPs);
+     #300;
+@@ -1768,6 +2015,44 @@
+   endtask
+ 
+   // CAPTURE FAULTS
++  // A new measurement from a core reset, with its capture running from a frame start eight
++  // samples back.
++  task automatic start_fault_capture();
++    core_reset(CoreResetPs);
++    #300;
++    wait_core_clock(1'b0, 3000);
++    u_monitor.restart();
++    start_program(params[1]);
++    wait_status_bit(StatusCapture, 1'b1, 60000);
++    wait_frame(0);
++    wait_frame(8);
++  endtask
++
++  // The drop request is moved between clk_cap edges, so the loopback takes it at the next rising
++  // edge and presents the sample after it with valid low.
++  task automatic drop_sample(input logic [3:0] channels);
++    @(negedge clk_cap);
++    #0.5;
++    valid_drop = channels;
++    @(posedge clk_cap);
++    #0.5;
++    valid_drop = 4'b0000;
++  endtask
++
++  // One missing sample on one channel must show as a fault at once.
++  task automatic channel_gap_fault(input int channel);
++    logic [31:0] status;
++    drop_sample(4'(1 << channel));
++    #100;
++    read_status(status);
++    check_equal($sformatf("STATUS.FAULT after a missing sample on channel %0d", channel),
++                status[StatusFault], 1'b1);
++    pulse_ctrl(CtrlFaultClr);
++    read_status(status);
++    check_equal($sformatf("STATUS.FAULT after FAULT_CLR following channel %0d", channel),
++                status[StatusFault], 1'b0);
++  endtask
++
+   task automatic test_capture_fault();
+     logic [31:0] status;
+     logic [31:0] drops;
+@@ -1801,8 +2086,10 @@
+     wait_mid_capture(60000);
+     stop_core_clocks(1'b0);
+     stopped_edges = 0;
++    // More than 2^13 samples are dropped on every channel, so the upper bits of the Gray-coded
++    // drop counts cross as well.
+     if (!$value$plusargs("stop_cycles=%d", stop_cycles))
+-      stop_cycles = 40;
++      stop_cycles = 8400;
+     repeat (stop_cycles) begin
+       @(posedge clk_cap);
+       stopped_edges++;
+@@ -1823,22 +2110,68 @@
+     check_equal("STATUS.FAULT after FAULT_CLR", status[StatusFault], 1'b0);
+     expect_register(AddrDropCount, 32'hFFFF, 32'h0, "DROP_COUNT after FAULT_CLR");
+ 
+-    // a missing sample on one channel
+-    core_reset(CoreResetPs);
+-    #300;
+-    wait_core_clock(1'b0, 3000);
+-    u_monitor.restart();
+-    start_program(params[1]);
+-    wait_mid_capture(60000);
+-    valid_drop = 4'b0100;
+-    @(posedge clk_cap);
+-    valid_drop = 4'b0000;
++    // a missing sample on channels 0, 2 and 3 in turn, then 16 missing on channel 1
++    // Each channel has its fault cleared before the next one is judged. The other three channels
++    // then get no samples, so they stay waiting for a frame start while channel 1 goes on.
++    // Channel 1 loses 16 samples while the core clock stands, which returns its 4-bit Gray gap
++    // count to the value that the core last saw, so only the frame start at the wrong index can
++    // show the fault.
++    start_fault_capture();
++    channel_gap_fault(0);
++    channel_gap_fault(2);
++    channel_gap_fault(3);
++    valid_hold = 4'b1101;
++    stop_core_clocks(1'b0);
++    repeat (2)
++      @(posedge clk_cap);
++    valid_hold = 4'b1111;
++    repeat (16)
++      @(posedge clk_cap);
++    valid_hold = 4'b1101;
++    repeat (3)
++      @(posedge clk_cap);
++    start_core_clocks();
+     #100;
++    valid_hold = 4'b0000;
++    if (frame_count > 400)
++      fail($sformatf("16 missing samples on channel 1 placed late in the frame (frame count %0d)",
++                     frame_count));
++    wait_frame(0);
++    wait_frame(40);
++    read_status(status);
++    check_equal("STATUS.FAULT after 16 missing samples on channel 1 and a frame start", status[StatusFault],
++                1'b1);
++    finish_program(300000);
++    check_case_end();
++    expect_register(AddrDropCount, 32'hFFFF, 32'h0, "DROP_COUNT after missing samples on each channel");
++
++    // a missing sample on channel 1, then an overflow on channel 3 alone
++    // Channels 0 and 2 take their fault from valid held low, which then keeps all three from
++    // filling their FIFOs while the core clock stands.
++    start_fault_capture();
++    channel_gap_fault(1);
++    valid_hold = 4'b0111;
++    #100;
++    pulse_ctrl(CtrlFaultClr);
++    read_status(status);
++    check_equal("STATUS.FAULT with channels 0 to 2 waiting for a frame start", status[StatusFault], 1'b0);
++    stop_core_clocks(1'b0);
++    stopped_edges = 0;
++    repeat (40) begin
++      @(posedge clk_cap);
++      stopped_edges++;
++    end
++    start_core_clocks();
++    #200;
+     read_status(status);
+-    check_equal("STATUS.FAULT after a missing sample", status[StatusFault], 1'b1);
++    check_equal("STATUS.FAULT after an overflow on channel 3 alone", status[StatusFault], 1'b1);
++    apb_read(AddrDropCount, drops);
++    if (drops[15:0] < stopped_edges - 12 || drops[15:0] > stopped_edges + 2)
++      fail($sformatf("DROP_COUNT %0d after %0d clk_cap cycles without a core clock on channel 3 alone",
++                     drops[15:0], stopped_edges));
++    valid_hold = 4'b0000;
+     finish_program(300000);
+     check_case_end();
+-    expect_register(AddrDropCount, 32'hFFFF, 32'h0, "DROP_COUNT after a missing sample");
+ 
+     // valid low across a frame start with no capture armed
+     core_reset(CoreResetPs);
+@@ -2067,6 +2400,63 @@
+     pulse_ctrl(CtrlHalt);
+     read_status(status);
+     check_equal("STATUS.HALTED after the store passes", status[StatusHalted], 1'b1);
++    check_compares_and_timer();
++  endtask
++
++  // COMPARE OPERANDS AND TIMER
++  // 27 ones at shifts 0, 20 and 37 set every bit of the shifted compare operand at least once,
++  // and each compare meets an equal ACC, so neither CMPGT nor CMPLT may set FAIL. The LOAD after
++  // SET TIMER carries 1 in IMM[26:24] and must leave TIMER alone.
++  localparam int CompareEntry = 32;
++  localparam int TimerLimits = 112;
++  localparam int TimerCycles = 200;
++
++  task automatic check_compares_and_timer();
++    logic [63:0] program_words [0:15];
++    logic [31:0] status;
++    int          cycles;
++    program_words[0]  = microword(OpSet,   CondNone, 1, 0, 0, 0, 27'h300_0000);
++    program_words[1]  = microword(OpLoad,  CondNone, 2, SrcImm, 0, 0, 27'h7FF_FFFF);
++    program_words[2]  = microword(OpCmpgt, CondNone, 3, SrcImm, 0, 0, 27'h7FF_FFFF);
++    program_words[3]  = microword(OpCmplt, CondNone, 4, SrcImm, 0, 0, 27'h7FF_FFFF);
++    program_words[4]  = microword(OpShl,   CondNone, 5, 0, 20);
++    program_words[5]  = microword(OpCmpgt, CondNone, 6, SrcImm, 20, 0, 27'h7FF_FFFF);
++    program_words[6]  = microword(OpCmplt, CondNone, 7, SrcImm, 20, 0, 27'h7FF_FFFF);
++    program_words[7]  = microword(OpShl,   CondNone, 8, 0, 17);
++    program_words[8]  = microword(OpCmpgt, CondNone, 9, SrcImm, 37, 0, 27'h7FF_FFFF);
++    program_words[9]  = microword(OpCmplt, CondNone, 10, SrcImm, 37, 0, 27'h7FF_FFFF);
++    program_words[10] = microword(OpStep,  CondNone, 11, 0, 0, TimerLimits);
++    program_words[11] = microword(OpSet,   CondNone, 12, 0, 0, 0, 27'h100_0000 | TimerCycles);
++    program_words[12] = microword(OpLoad,  CondNone, 13, SrcImm, 0, 0, 27'h100_FFFF);
++    program_words[13] = microword(OpNop,   CondTimerZero, 13);
++    program_words[14] = microword(OpStep,  CondNone, 15, 0, 0, TimerLimits + 1);
++    program_words[15] = microword(OpHalt,  CondNone, 0);
++    for (int word = 0; word < 16; word++) begin
++      program_words[word][7:0] = program_words[word][7:0] + 8'(CompareEntry);
++      write_microword(CompareEntry + word, program_words[word]);
++    end
++    write_limit(TimerLimits, {8'h21, 9'd70, 15'd0});
++    write_limit(TimerLimits + 1, {8'h43, 9'd90, 15'd0});
++    u_monitor.set_expected(2, 0);
++    u_monitor.expected_update[0] = limits_shadow[TimerLimits];
++    u_monitor.expected_update[1] = limits_shadow[TimerLimits + 1];
++
++    update_cycles.delete();
++    start_program(32'(CompareEntry) << 8);
++    wait_halted(5000);
++    read_status(status);
++    check_equal("STATUS.FAIL after compares of equal values", status[StatusFail], 1'b0);
++    if (update_cycles.size() != 2) begin
++      fail($sformatf("%0d rf_update strobes around the TIMER wait, expected 2", update_cycles.size()));
++    end
++    else begin
++      cycles = update_cycles[1] - update_cycles[0];
++      $display("TIMER wait of %0d cycles: %0d core cycles between the STEP strobes", TimerCycles, cycles);
++      if (cycles < TimerCycles || cycles > TimerCycles + 32)
++        fail($sformatf("%0d core cycles between the STEP words around a wait for TIMER %0d",
++                       cycles, TimerCycles));
++    end
++    check_equal("rf_update steps around the TIMER wait", rf_update_count, 2);
+   endtask
+ 
+   // HALT AND MICROPROGRAM LOAD
+@@ -2138,8 +2528,8 @@
+     set_ram_address(RamMicroprogram, 3);
+     low_half_write_outside_halt(32'h0, errors);
+     errors += 2;
+-    apb_write_refused(AddrRamDataHi, 32'h0);
+     apb_read_refused(AddrRamDataLo);
++    apb_write_refused(AddrRamDataHi, 32'h0);
+     expect_register(AddrRamAddr, 32'h3FF, 32'h003, "RAM_ADDR after a refused load");
+     read_status(status);
+     check_equal("STATUS.ERROR after a refused load", status[31:24], errors);
+@@ -2183,6 +2573,12 @@
+     check_equal("STATUS.HALTED after CTRL.HALT", status[StatusHalted], 1'b1);
+     sequencer_quiet = 1'b1;
+     #1000;
++
++    // A high-half write with the twiddle RAM selected writes nothing. The refused microword write
++    // before it stays refused now that the sequencer is halted.
++    set_ram_address(RamTwiddle, 5);
++    apb_write(AddrRamDataHi, 32'h0);
++    expect_register(AddrRamAddr, 32'h3FF, 32'h105, "RAM_ADDR after a high-half write to the twiddle RAM");
+     read_microword(3, value);
+     check_equal("microprogram word 3 after a refused load", value, program_words[3]);
+ 

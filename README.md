@@ -203,22 +203,31 @@ own check is seen to fail on the release 1.1 database. The main bench alone cove
 and 98.5% of branches of the patched RTL and catches 96.7% and 95.0% of the mutants, and
 `clock_switch` passed on the patched RTL and on both netlists.
 
+A loss reported in the cycle of a clear wins over the clear, but the ports cannot show it, since
+the set term holds for the whole loss. `eco/loss_flags` (`make check-loss-flags`) proves this
+rule and the other set, hold, clear, arming and reset rules of both bits on the patched register
+file, 23 one-step proofs from any state, and `make check-loss-flags-selftest` sees it fail on
+three damaged copies. CI and `make signoff` run it.
+
 Open for release 1.1:
 
 - One `make signoff` from a clean checkout, building release 1.0 and then the ECO and signing off
   both, was not run. Release 1.0's build alone took 100 minutes in R7. Its parts were run: the ECO
   by `make` from R7's build, release 1.0's configuration without `--record` on R7's build, and each
   configuration's own checks.
-- The rule that a loss reported in the cycle of a clear wins over the clear cannot be seen at the
-  ports, since the set term holds for the whole loss. A damaged copy in which the clear wins
-  passed the bench. No formal or white-box check of it was written.
 - Review case CR-2 is covered by the reset_min step that starts clk_fast late. Gate-level runs from
   random start states catch its damage only in some draws.
-- Other draws of mutants than the sign-off command's default (`--seed` 2, 3 and 4 on the patched
-  RTL) left survivors in release 1.0's logic (scan clock muxes, the clock join, monitor counters,
-  capture gap and drop, the analysis accept flag, the microprogram chip enable, the timer set and
-  two register file requests), and seed 4 caught 23 of 30, under the 85% bar. The default draw
-  catches 30 of 30. No better tests were written for them yet.
+- Other draws of mutants than the sign-off command's default leave survivors. With the bench of
+  commit 0968094, draws `--seed` 2, 3 and 4 catch 27 of 30 and 19, 19 and 20 of 20
+  (`runs/r9_mutant_draws.txt`), but by the main bench alone seed 3 catches 24 of 30 (80.0%),
+  under the 85% bar that binds at a release. Of the 24 survivors of these draws before that
+  commit, 13 are now caught at the ports. Three act only in scan mode (the scan clock muxes),
+  which no bench run reaches, since `scan_clk` has no period in the design description and the
+  gate-level runs hold `test_mode` low. The other eight change nothing that the interface note
+  fixes: `power[31]`, which block floating point keeps at 0, the analysis band step, a stray FFT
+  stage valid from reset that the next pass overwrites, the first 20 ns of SAFE_LOST after the
+  clk_fast domain leaves reset, the order of two bus accesses in the results arbiter, an extra
+  results read whose answer is dropped, and extra microprogram RAM reads (two mutants, power only).
 - The goals on the frozen figures were set from the first patch (40 cells, 95 nets) before the
   limit of two patch loads on a released net took it to 48 cells and 101 nets.
 - Mon setup falls from +422.2 to +314.3 ps on the max-delay bound into release 1.0's synchronizer

@@ -11,24 +11,25 @@ ASAP7 at 900 MHz at the slow corner, with 21 SRAMs, closed in three modes (`fast
 
 ![Routed layout of gusli_cal release 1.1, run R8](runs/eco_routed.png)
 
-**Status: release 1.1 at commit 7281870 (run R8) passes the sign-off command and every own check
-on the ECO database, but the one `make signoff` from a clean checkout through both releases that
-signs it off has not been run. Release 1.0 stays signed off at commit a4a05fa (run R7).** Release
-1.1 adds latched clock-loss flags to the register file,
-STATUS[11] FAST_LOSS_SEEN, STATUS[12] SAFE_LOSS_SEEN and CTRL[6] LOSS_CLR (`doc/interface.rst`), as
-a functional ECO on release 1.0's routed database. Its configuration `signoff/gusli_cal_eco.toml`
-gave SIGNOFF PASS with 29 checks, the frozen check among them, and every own check passed on the
-ECO database (`runs/r8_signoff.txt`, record `runs/r8_release_1_1_eco.rst`). The release run,
-`signoff run signoff/gusli_cal_eco.toml --release`, gave SIGNOFF PASS with 31 checks, its seven
-planted faults caught on the ECO database and its record matched (`runs/r8_release.txt`).
-Release 1.0's configuration, run without `--record`, compared its 21 figures with
-`runs/signoff.csv` and passed (`runs/r8_release_1_0_compared.txt`). `signoff/pending` is empty.
+**Status: releases 1.0 and 1.1 are signed off. One `make signoff` from a clean checkout of commit
+ea9012b (run R9) built release 1.0, then the release 1.1 ECO on its routed database, and gave
+SIGNOFF PASS for both configurations, every own check passing on both and both record checks
+matching the committed figures (`runs/r9_signoff.txt`, record `runs/r9_clean_checkout.rst`).**
+Release 1.1 adds latched clock-loss flags to the register file, STATUS[11] FAST_LOSS_SEEN,
+STATUS[12] SAFE_LOSS_SEEN and CTRL[6] LOSS_CLR (`doc/interface.rst`), as a functional ECO on
+release 1.0's routed database. R9 rebuilt both databases byte for byte as R7 (release 1.0) and R8
+(release 1.1) had made them, so their figures stand. The release run of release 1.1,
+`signoff run signoff/gusli_cal_eco.toml --release`, gave SIGNOFF PASS with 31 checks and its
+seven planted faults caught on the ECO database (`runs/r8_release.txt`). The release 1.1 bench
+gained checks for mutants at commit 0968094, and the whole release 1.1 configuration on that
+commit passes on the same database (`runs/r9_release_1_1_new_bench.txt`). `signoff/pending` is
+empty.
 
 ## Targets and results
 
 Figures of release 1.1 are from R8 at commit 7281870 and those of release 1.0 from R7 at commit
-99f4b54. Timing and power figures that involve the SRAMs rest on their typical-only views and are
-estimates.
+99f4b54. R9 (commit ea9012b, from a clean checkout) gave every one of them again. Timing and power
+figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | R8 (release 1.1) | R7 (release 1.0) | Met |
 |---|---|---|---|---|
@@ -51,7 +52,7 @@ estimates.
 | Four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | pass on RTL and synthesized netlist | yes |
 | Hand-off views read back | every view | 14 of 14 | 14 of 14 | yes |
 | ECO: cells added / removed / moved, nets rerouted | at most 80 / 15 / 0 / 190 | 58 / 15 / 0 / 177 | | yes |
-| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 7 of 7 steps pass in 19 minutes at 4 threads, commit 173df9b | | yes |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 8 of 8 steps pass in 18 minutes at 4 threads, commit 055543c | | yes |
 
 Skew and insertion delay per domain and clock port of release 1.0, from `make check-clocks` on R7
 (ps; "no sinks" where that clock reaches no register of the domain in that mode). R8 differs by at
@@ -166,7 +167,8 @@ checks (`make signoff-checks`), not the sign-off command's.
 
 ## Release 1.1
 
-**Release 1.1 is commit 7281870**, not yet signed off by a whole `make signoff`. It changes one
+**Release 1.1 is commit 7281870**, signed off by the whole `make signoff` of R9 at commit ea9012b,
+which left its ECO and configuration as they were. It changes one
 thing seen at the ports: STATUS[11] FAST_LOSS_SEEN and STATUS[12] SAFE_LOSS_SEEN latch a loss of
 clk_fast or clk_safe that the presence monitors report, until CTRL[6] LOSS_CLR or `rst_n`, so a
 clock stop between two STATUS reads leaves a trace (`doc/interface.rst`, Control and status
@@ -211,10 +213,9 @@ three damaged copies. CI and `make signoff` run it.
 
 Open for release 1.1:
 
-- One `make signoff` from a clean checkout, building release 1.0 and then the ECO and signing off
-  both, was not run. Release 1.0's build alone took 100 minutes in R7. Its parts were run: the ECO
-  by `make` from R7's build, release 1.0's configuration without `--record` on R7's build, and each
-  configuration's own checks.
+- The last commit was not run through a second whole `make signoff`. It differs from R9's commit in
+  the release 1.1 bench patch, the proofs of the loss flags and the documents, none of which is an
+  input of either build, and the checks that these touch were run on it (run record R9).
 - Review case CR-2 is covered by the reset_min step that starts clk_fast late. Gate-level runs from
   random start states catch its damage only in some draws.
 - Other draws of mutants than the sign-off command's default leave survivors. With the bench of

@@ -168,11 +168,11 @@ checks (`make signoff-checks`), not the sign-off command's.
 ## Release 1.1
 
 **Release 1.1 is commit 7281870**, signed off by the whole `make signoff` of R9 at commit ea9012b,
-which left its ECO and configuration as they were. It changes one thing seen at the ports: STATUS[11] FAST_LOSS_SEEN and STATUS[12] SAFE_LOSS_SEEN latch a loss of
-clk_fast or clk_safe that the presence monitors report, until CTRL[6] LOSS_CLR or `rst_n`, so a
-clock stop between two STATUS reads leaves a trace (`doc/interface.rst`, Control and status
-registers). The ports, the other registers, `mon_ack`, the alarm and the clock switch are
-unchanged. The change review's four
+which left its ECO and configuration as they were. It changes one thing seen at the ports:
+STATUS[11] FAST_LOSS_SEEN and STATUS[12] SAFE_LOSS_SEEN latch a loss of clk_fast or clk_safe that
+the presence monitors report, until CTRL[6] LOSS_CLR or `rst_n`, so a clock stop between two STATUS
+reads leaves a trace (`doc/interface.rst`, Control and status registers). The ports, the other
+registers, `mon_ack`, the alarm and the clock switch are unchanged. The change review's four
 findings and their tests are in `doc/design_review.rst`.
 
 It is built as a functional ECO on release 1.0's routed database, the way a block owner would

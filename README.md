@@ -52,7 +52,7 @@ figures that involve the SRAMs rest on their typical-only views and are estimate
 | Four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | pass on RTL and synthesized netlist | yes |
 | Hand-off views read back | every view | 14 of 14 | 14 of 14 | yes |
 | ECO: cells added / removed / moved, nets rerouted | at most 80 / 15 / 0 / 190 | 58 / 15 / 0 / 177 | | yes |
-| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 8 of 8 steps pass in 18 minutes at 4 threads, commit 055543c | | yes |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 8 of 8 steps pass in 23 minutes at 4 threads, commit 61b3dd8 (18 minutes at 055543c) | | yes |
 
 Skew and insertion delay per domain and clock port of release 1.0, from `make check-clocks` on R7
 (ps; "no sinks" where that clock reaches no register of the domain in that mode). R8 differs by at

@@ -21,9 +21,9 @@ release 1.0's routed database. R9 rebuilt both databases byte for byte as R7 (re
 (release 1.1) had made them, so their figures stand. The release run of release 1.1,
 `signoff run signoff/gusli_cal_eco.toml --release`, gave SIGNOFF PASS with 31 checks and its
 seven planted faults caught on the ECO database (`runs/r8_release.txt`). The release 1.1 bench
-gained checks for mutants at commit 0968094, and the whole release 1.1 configuration on that
-commit passes on the same database (`runs/r9_release_1_1_new_bench.txt`). `signoff/pending` is
-empty.
+gained checks for mutants at commit 0968094. The release run again, at commit b825997 with that
+bench and on the same database, gave SIGNOFF PASS with 31 checks, 7 of 7 faults caught and the
+record 21 of 21 (`runs/r10_release_1_1.txt`). `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -192,7 +192,8 @@ limits, a [frozen] table on release 1.0's database, goals on the frozen figures)
 checks with `CHECK_BUILD=build/eco`: everything that release 1.0's sign-off covers, on the ECO
 database and the patched RTL, and that ports, pins, pin order, outline, every released cell's
 place and the clock tree are kept, except the 15 swept cells and the 9 new flops. The release run
-on the ECO database (`runs/r8_release.txt`) gave:
+on the ECO database gave, at commit 7281870 (`runs/r8_release.txt`) and again at b825997 with the
+bench of commit 0968094 (`runs/r10_release_1_1.txt`):
 
     PASS  faults       7 of 7 items passed
     PASS  record       21 of 21 items passed

@@ -52,7 +52,7 @@ figures that involve the SRAMs rest on their typical-only views and are estimate
 | Four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | pass on RTL and synthesized netlist | yes |
 | Hand-off views read back | every view | 14 of 14 | 14 of 14 | yes |
 | ECO: cells added / removed / moved, nets rerouted | at most 80 / 15 / 0 / 190 | 58 / 15 / 0 / 177 | | yes |
-| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 8 of 8 steps pass in 23 minutes at 4 threads, commit 61b3dd8 (18 minutes at 055543c) | | yes |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 8 of 8 steps pass in 23 minutes at 4 threads, commit 61b3dd8 (18 minutes at 055543c); the landing CI of b825997 passed in 1,131 s | | yes |
 
 Skew and insertion delay per domain and clock port of release 1.0, from `make check-clocks` on R7
 (ps; "no sinks" where that clock reaches no register of the domain in that mode). R8 differs by at
@@ -220,15 +220,18 @@ Open for release 1.1:
   random start states catch its damage only in some draws.
 - Other draws of mutants than the sign-off command's default leave survivors. With the bench of
   commit 0968094, draws `--seed` 2, 3 and 4 catch 27 of 30 and 19, 19 and 20 of 20
-  (`runs/r9_mutant_draws.txt`), but by the main bench alone seed 3 catches 24 of 30 (80.0%),
-  under the 85% bar that binds at a release. Of the 24 survivors of these draws before that
-  commit, 13 are now caught at the ports. Three act only in scan mode (the scan clock muxes),
-  which no bench run reaches, since `scan_clk` has no period in the design description and the
-  gate-level runs hold `test_mode` low. The other eight change nothing that the interface note
-  fixes: `power[31]`, which block floating point keeps at 0, the analysis band step, a stray FFT
-  stage valid from reset that the next pass overwrites, the first 20 ns of SAFE_LOST after the
-  clk_fast domain leaves reset, the order of two bus accesses in the results arbiter, an extra
-  results read whose answer is dropped, and extra microprogram RAM reads (two mutants, power only).
+  (`runs/r9_mutant_draws.txt`), but by the main bench alone seed 3 catches 24 of 30 (80.0%), under
+  the 85% bar that binds at a release. Three of its six misses by the main bench hold a clock open
+  (the FFT lane 3 gate, the sequencer datapath gate and lane 3's capture read side), which changes
+  only power; the probe bench catches them, and a release does not count it. Of the 24 survivors of
+  these draws before that commit, 13 are now caught at the ports. Three act only in scan mode (the
+  scan clock muxes), which no bench run reaches, since `scan_clk` has no period in the design
+  description and the gate-level runs hold `test_mode` low. The other eight change nothing that the
+  interface note fixes: `power[31]`, which block floating point keeps at 0, the analysis band step,
+  a stray FFT stage valid from reset that the next pass overwrites, the first 20 ns of SAFE_LOST
+  after the clk_fast domain leaves reset, the order of two bus accesses in the results arbiter, an
+  extra results read whose answer is dropped, and extra microprogram RAM reads (two mutants, power
+  only).
 - The goals on the frozen figures were set from the first patch (40 cells, 95 nets) before the
   limit of two patch loads on a released net took it to 48 cells and 101 nets.
 - Mon setup falls from +422.2 to +314.3 ps on the max-delay bound into release 1.0's synchronizer

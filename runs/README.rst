@@ -126,12 +126,23 @@ parasitics and the sign-off command's own timing.
      - 0
      - 0
      - 69,797 and 69,840 cells, as R7 and R8
+   * - R10
+     - b825997
+     - fresh clone, empty build folder, one ``make signoff`` as R9, with the loss-flag proofs: SIGNOFF PASS for both (29 and 30, records compared) and every own check on both
+     - +12.0
+     - 0
+     - +10.0 (release 1.1, every mode, FF)
+     - 0
+     - 0
+     - 69,797 and 69,840 cells, as R7 and R8
 
 Records: ``p1_first_placement.rst``, ``r1_first_route.rst``, ``r2_second_route.rst``,
 ``r3_third_route.rst``, ``r4_fourth_route.rst``, ``r4_ir_corrected_limits.rst``,
 ``r5_clean_rebuild.rst``, ``r6_clock_lvt.rst``, ``r7_clean_checkout.rst``, ``r8_release_1_1_eco.rst``
-(R8A and R8), ``r9_clean_checkout.rst``. ``r5_signoff.txt`` to ``r9_signoff.txt`` hold the verdict
+(R8A and R8), ``r9_clean_checkout.rst``, ``r10_clean_checkout.rst``. ``r5_signoff.txt`` to
+``r10_signoff.txt`` hold the verdict
 lines of those sign-off runs and the summary lines of the project's checks.
 ``r8_release_1_0_compared.txt`` is release 1.0's configuration run without ``--record``,
 ``r9_release_1_1_new_bench.txt`` release 1.1's configuration with the bench of commit 0968094, and
 ``r9_mutant_draws.txt`` the other draws of mutants on that bench.
+``r10_release_1_1.txt`` is the release run of release 1.1 at commit b825997.

@@ -12,13 +12,15 @@ ASAP7 at 900 MHz at the slow corner, with 21 SRAMs, closed in three modes (`fast
 ![Routed layout of gusli_cal release 1.1, run R8](runs/eco_routed.png)
 
 **Status: releases 1.0 and 1.1 are signed off. One `make signoff` from a clean checkout of commit
-ea9012b (run R9) built release 1.0, then the release 1.1 ECO on its routed database, and gave
-SIGNOFF PASS for both configurations, every own check passing on both and both record checks
-matching the committed figures (`runs/r9_signoff.txt`, record `runs/r9_clean_checkout.rst`).**
+b825997 (run R10), whose build and configuration inputs are those of this commit, built release
+1.0, then the release 1.1 ECO on its routed database, and gave SIGNOFF PASS for both
+configurations, every own check and the loss-flag proofs passing and both record checks matching
+the committed figures (`runs/r10_signoff.txt`, record `runs/r10_clean_checkout.rst`). R9 had done
+the same at commit ea9012b (`runs/r9_clean_checkout.rst`).**
 Release 1.1 adds latched clock-loss flags to the register file, STATUS[11] FAST_LOSS_SEEN,
 STATUS[12] SAFE_LOSS_SEEN and CTRL[6] LOSS_CLR (`doc/interface.rst`), as a functional ECO on
 release 1.0's routed database. R9 rebuilt both databases byte for byte as R7 (release 1.0) and R8
-(release 1.1) had made them, so their figures stand. The release run of release 1.1,
+(release 1.1) had made them, and R10 rebuilt the same layouts, so their figures stand. The release run of release 1.1,
 `signoff run signoff/gusli_cal_eco.toml --release`, gave SIGNOFF PASS with 31 checks and its
 seven planted faults caught on the ECO database (`runs/r8_release.txt`). The release 1.1 bench
 gained checks for mutants at commit 0968094. The release run again, at commit b825997 with that
@@ -28,7 +30,8 @@ record 21 of 21 (`runs/r10_release_1_1.txt`). `signoff/pending` is empty.
 ## Targets and results
 
 Figures of release 1.1 are from R8 at commit 7281870 and those of release 1.0 from R7 at commit
-99f4b54. R9 (commit ea9012b, from a clean checkout) gave every one of them again. Timing and power
+99f4b54. R9 (commit ea9012b) and R10 (commit b825997), each from a clean checkout, gave every one
+of them again. Timing and power
 figures that involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | R8 (release 1.1) | R7 (release 1.0) | Met |
@@ -168,7 +171,8 @@ checks (`make signoff-checks`), not the sign-off command's.
 ## Release 1.1
 
 **Release 1.1 is commit 7281870**, signed off by the whole `make signoff` of R9 at commit ea9012b,
-which left its ECO and configuration as they were. It changes one thing seen at the ports:
+which left its ECO and configuration as they were, and of R10 at b825997, with the bench of
+commit 0968094. It changes one thing seen at the ports:
 STATUS[11] FAST_LOSS_SEEN and STATUS[12] SAFE_LOSS_SEEN latch a loss of clk_fast or clk_safe that
 the presence monitors report, until CTRL[6] LOSS_CLR or `rst_n`, so a clock stop between two STATUS
 reads leaves a trace (`doc/interface.rst`, Control and status registers). The ports, the other
@@ -213,9 +217,9 @@ three damaged copies. CI and `make signoff` run it.
 
 Open for release 1.1:
 
-- The last commit was not run through a second whole `make signoff`. It differs from R9's commit in
-  the release 1.1 bench patch, the proofs of the loss flags and the documents, none of which is an
-  input of either build, and the checks that these touch were run on it (run record R9).
+- R10's databases (`.odb`) are not byte for byte R9's from detailed routing on: up to 638 bytes
+  of each differ, in tables of object indices. The DEF, netlists, GDS (but for its dates) and
+  views written from them, and every figure, are R9's (run record R10).
 - Review case CR-2 is covered by the reset_min step that starts clk_fast late. Gate-level runs from
   random start states catch its damage only in some draws.
 - Other draws of mutants than the sign-off command's default leave survivors. With the bench of

@@ -2,7 +2,19 @@ SHELL := /bin/bash
 THREADS ?= 8
 export THREADS
 
+# VARIANT compact builds release 2.0, the compact derivative, in its own folder: its own rules for
+# synthesis, floorplan, placement and spare cells (flow/compact/compact.mk), and release 1.0's
+# back end from the scan stage on.
+VARIANT ?= release
+ifeq ($(VARIANT),compact)
+BUILD := build/compact
+PLACED_PICTURE := runs/compact_placed.png
+ROUTED_PICTURE := runs/compact_routed.png
+else
 BUILD := build/flow
+PLACED_PICTURE := runs/placed.png
+ROUTED_PICTURE := runs/routed.png
+endif
 export BUILD_DIR = $(BUILD)
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -14,7 +26,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 .PHONY: all synth floorplan place reports picture ci-place clean FORCE
 .DELETE_ON_ERROR:
 
-all: reports picture $(BUILD)/7_final.gds views runs/routed.png
+all: reports picture $(BUILD)/7_final.gds views $(ROUTED_PICTURE)
 
 # CONTENT STAMPS
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes, so a
@@ -27,6 +39,7 @@ endef
 
 TOOLS = yosys -V; openroad -version 2>/dev/null | head -1
 
+ifneq ($(VARIANT),compact)
 $(STAMPS)/synth: $(RTL) flow/synth.tcl FORCE
 	$(call update_stamp,$(TOOLS))
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl FORCE
@@ -37,6 +50,7 @@ $(STAMPS)/global: $(BUILD)/2_pdn.odb flow/setup.tcl flow/place.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
 $(STAMPS)/place: $(BUILD)/2_pdn.odb flow/setup.tcl flow/place.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
+endif
 $(STAMPS)/reports: $(BUILD)/3_place.odb flow/setup.tcl flow/report.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
 $(STAMPS)/ci: $(BUILD)/3_1_global.odb flow/setup.tcl flow/check_global.tcl $(SDC) FORCE
@@ -45,6 +59,7 @@ $(STAMPS)/picture: $(BUILD)/3_place.odb flow/setup.tcl flow/layout_image.tcl FOR
 	$(call update_stamp,$(TOOLS))
 
 # SYNTHESIS
+ifneq ($(VARIANT),compact)
 synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS)
@@ -62,6 +77,7 @@ $(BUILD)/2_pdn.odb: $(STAMPS)/pdn
 place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -20 $(LOGS)/3_place.log; false; }
+endif
 
 reports: $(BUILD)/reports/place_shift_ss_summary.txt
 $(BUILD)/reports/place_shift_ss_summary.txt: $(STAMPS)/reports
@@ -73,8 +89,10 @@ $(BUILD)/reports/place_shift_ss_summary.txt: $(STAMPS)/reports
 
 # CI: THROUGH GLOBAL PLACEMENT
 ci-place: $(BUILD)/ci.pass
+ifneq ($(VARIANT),compact)
 $(BUILD)/3_1_global.odb: $(STAMPS)/global
 	FLOW_STOP=global $(OPENROAD) flow/place.tcl > $(LOGS)/3_1_global.log 2>&1 || { tail -20 $(LOGS)/3_1_global.log; false; }
+endif
 $(BUILD)/ci.pass: $(STAMPS)/ci
 	@rm -f $@
 	for mode in $(MODES); do \
@@ -84,21 +102,23 @@ $(BUILD)/ci.pass: $(STAMPS)/ci
 	@touch $@
 
 # LAYOUT PICTURE
-picture: runs/placed.png
-runs/placed.png: $(STAMPS)/picture
+picture: $(PLACED_PICTURE)
+$(PLACED_PICTURE): $(STAMPS)/picture
 	@mkdir -p runs
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$@ $(OPENROAD) flow/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
 
 # BACK END AND PROJECT CHECKS
 include flow/backend.mk
 include scripts/checks.mk
 include eco/eco.mk
+include flow/compact/compact.mk
 
 # CONTINUOUS INTEGRATION
 # The bench with mutants, the model's self-checks, the flow through global placement with its
 # checks, the early sign-off run on the placed database and the floorplan targets. The release 1.1
 # configuration's bench and mutants run on the patched RTL beside the flow, and the proofs of the
-# loss flags' set and clear rules after it.
+# loss flags' set and clear rules after it. Release 2.0's flow through global placement, its
+# floorplan check, its lock and design checks and its early run go beside them at 4 threads.
 SIGNOFF_CONFIG := signoff/gusli_cal.toml
 .PHONY: ci model-test signoff signoff-checks signoff-record
 ci:
@@ -110,15 +130,25 @@ ci:
 	run model python3 model/test_model.py; \
 	run signoff-function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/ci/function; \
 	eco_start=$$(date +%s); \
-	{ $(MAKE) --no-print-directory eco-sources && \
-	  signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j 4 --out build/ci/eco_function; } \
+	$(MAKE) --no-print-directory eco-sources > build/ci/eco_sources.log 2>&1 || cat build/ci/eco_sources.log; \
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j 4 --out build/ci/eco_function \
 	    > build/ci/eco_function.log 2>&1 & eco_job=$$!; \
+	{ $(MAKE) --no-print-directory eco-synth && \
+	  $(COMPACT_MAKE) THREADS=4 ci-place && \
+	  $(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(COMPACT_BUILD)/3_1_global.odb CHECK_OUTLINE=compact && \
+	  signoff run $(COMPACT_CONFIG) --only lock,design -j 4 --out build/ci/compact_function && \
+	  signoff run $(COMPACT_CONFIG) --early $(COMPACT_BUILD)/3_1_global.odb -j 4; } \
+	    > build/ci/compact.log 2>&1 & compact_job=$$!; \
 	run flow-global $(MAKE) --no-print-directory ci-place; \
 	echo "=== eco-function"; \
 	if wait $$eco_job; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
 	cat build/ci/eco_function.log; \
 	echo "ci: eco-function $$result in $$(($$(date +%s) - eco_start)) s"; \
 	run signoff-early signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_1_global.odb -j 4; \
+	echo "=== compact-global"; \
+	if wait $$compact_job; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
+	cat build/ci/compact.log; \
+	echo "ci: compact-global $$result in $$(($$(date +%s) - eco_start)) s"; \
 	run floorplan $(MAKE) --no-print-directory check-floorplan; \
 	run reset $(MAKE) --no-print-directory check-reset; \
 	run loss-flags $(MAKE) --no-print-directory check-loss-flags check-loss-flags-selftest; \

@@ -33,8 +33,10 @@ $(STAMPS)/views: $(BUILD)/7_final.odb flow/setup.tcl flow/views.tcl $(SDC) FORCE
 # SCAN SWAP AND STITCH
 scan: $(BUILD)/3_scan.odb
 $(BUILD)/scan_chains.txt: $(BUILD)/3_scan.odb ;
+ifneq ($(VARIANT),compact)
 $(BUILD)/3_scan.odb: $(STAMPS)/scan
 	$(BACKEND_OPENROAD) flow/scan.tcl > $(LOGS)/3_scan.log 2>&1 || { tail -20 $(LOGS)/3_scan.log; false; }
+endif
 
 # CLOCK TREE AND REPAIR IN EVERY MODE
 cts: $(BUILD)/4_cts.odb $(CLOCK_REPORTS)
@@ -122,9 +124,9 @@ $(VIEWS)/gusli_cal_mon_%.lib: $(VIEWS)/gusli_cal_%.spef $(STAMPS)/views
 	FLOW_MODE=mon FLOW_CORNERS=$* $(BACKEND_OPENROAD) flow/views.tcl > $(LOGS)/7_views_mon_$*.log 2>&1 || { tail -20 $(LOGS)/7_views_mon_$*.log; false; }
 
 # ROUTED LAYOUT PICTURE
-routed-picture: runs/routed.png
+routed-picture: $(ROUTED_PICTURE)
 $(STAMPS)/routed_picture: $(BUILD)/7_final.odb flow/setup.tcl flow/layout_image.tcl FORCE
 	$(call update_stamp,$(TOOLS))
-runs/routed.png: $(STAMPS)/routed_picture
+$(ROUTED_PICTURE): $(STAMPS)/routed_picture
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(BUILD)/7_final.odb IMAGE_FILE=$@ $(BACKEND_OPENROAD) flow/layout_image.tcl \
 	    > $(LOGS)/layout_image_routed.log 2>&1

@@ -55,11 +55,18 @@ if {$aspect_error > 0.01} {
 }
 
 # UTILIZATION
-# Cells, taps and macros over the core. The specification starts at 53%. Before repair the
-# floorplan and global placement stages are held to 53 +/- 3 points. Repair, and later the scan
-# swap, add area to a core that was sized for the synthesized netlist, so the placed and scan
-# stages may reach 53 + 8 points.
+# Cells, taps and macros over the core. The specification starts at 53%, and release 2.0's compact
+# outline (CHECK_OUTLINE=compact) at 60%. Before repair the floorplan and global placement stages
+# are held to the start +/- 3 points. Repair, and later the scan swap, add area to a core that was
+# sized for the synthesized netlist, so the placed and scan stages may reach the start + 8 points.
+set outline [expr {[info exists ::env(CHECK_OUTLINE)] ? $::env(CHECK_OUTLINE) : "release"}]
+switch -- $outline {
+    release { set start 53.0 }
+    compact { set start 60.0 }
+    default { stop "outline $outline is not release or compact" }
+}
 set cell_area 0.0
+set tap_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -71,16 +78,61 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     } else {
         set cell_area [expr {$cell_area + $area}]
+        if {[string match TAPCELL* [$master getName]]} {
+            set tap_area [expr {$tap_area + $area}]
+        }
     }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-set low 50.0
-set high [expr {[regexp {^(1_|2_|3_1_)} $stage] ? 56.0 : 61.0}]
+# The compact flow keeps its stitched database as 3_1_stitch, which comes after repair.
+set before_repair [expr {[regexp {^(1_|2_|3_1_)} $stage] && $stage ne "3_1_stitch"}]
+set low [expr {$start - 3.0}]
+set high [expr {$before_repair ? $start + 3.0 : $start + 8.0}]
 puts [format "utilization: %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), band %.0f to %.0f%%" \
     $utilization $cell_area $macro_area $core_area $low $high]
 if {$utilization < $low || $utilization > $high} {
     fail [format "utilization %.2f%% outside %.0f to %.0f%% at stage %s" $utilization $low $high $stage]
+}
+
+# FILL OF THE AREA LEFT FOR CELLS
+# Cells without taps over the row area less the parts of the SRAM halos that lie on rows, the
+# figure of the compact floorplan script. The compact outline holds it to 53% before repair and
+# 62% after. Release 1.0 has no limit on it.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set halo_area 0.0
+foreach inst $macros {
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - [$halo xMin]}]
+    set y0 [expr {[$box yMin] - [$halo yMin]}]
+    set x1 [expr {[$box xMax] + [$halo xMax]}]
+    set y1 [expr {[$box yMax] + [$halo yMax]}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set dx [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
+        set dy [expr {min($y1, [$row_box yMax]) - max($y0, [$row_box yMin])}]
+        if {$dx > 0 && $dy > 0} {
+            set halo_area [expr {$halo_area + [um $dx] * [um $dy]}]
+        }
+    }
+}
+set free_area [expr {$row_area - $halo_area}]
+if {$free_area <= 0} {
+    stop "$database has no row area left for cells"
+}
+set fill [expr {100 * ($cell_area - $tap_area) / $free_area}]
+set fill_limit [expr {$outline ne "compact" ? "" : ($before_repair ? 53.0 : 62.0)}]
+puts [format "fill: %.2f%% of the area left for cells (cells without taps %.1f um2, rows less halos %.1f um2), %s" \
+    $fill [expr {$cell_area - $tap_area}] $free_area \
+    [expr {$fill_limit eq "" ? "no limit for the $outline outline" : [format "limit %.0f%%" $fill_limit]}]]
+if {$fill_limit ne "" && $fill > $fill_limit} {
+    fail [format "fill of the area left for cells %.2f%% above %.0f%% at stage %s" $fill $fill_limit $stage]
 }
 
 # MACROS
@@ -324,8 +376,16 @@ foreach inst $macros {
 set flops {}
 set plain {}
 set latches {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
+    # Spare flops have a tied clock and stay off the chains until a metal change puts them to use.
+    if {[string match spare_* [$inst getName]]} {
+        if {[string match SDF* $master_name]} {
+            incr spare_flops
+        }
+        continue
+    }
     if {[string match SDF* $master_name]} {
         lappend flops $inst
     } elseif {[regexp {^DFF} $master_name]} {
@@ -504,6 +564,9 @@ proc scan_loads {start} {
         fail "$unchained of [llength $flops] scan flops are on no chain"
     }
     puts "scan: [llength $flops] scan flops, $lockups lock-up latches on [dict size $chains] chains"
+    if {$spare_flops} {
+        puts "scan: $spare_flops spare flops left out"
+    }
 }
 
 if {[llength $failures]} {

@@ -15,6 +15,9 @@ CLOCK_DB ?= $(CHECK_BUILD)/7_final.odb
 VT_DB ?= $(CHECK_BUILD)/7_final.odb
 POWER_DB ?= $(CHECK_BUILD)/7_final.odb
 SCAN_NETLIST ?= $(CHECK_BUILD)/7_final.v
+SPARE_DB ?= $(CHECK_BUILD)/7_final.odb
+# Utilization and fill rules of the floorplan check, release 1.0's or release 2.0's compact outline
+CHECK_OUTLINE ?= $(if $(filter compact,$(VARIANT)),compact,release)
 CLOCK_MODES := fast mon shift
 CLOCK_CORNERS := SS FF
 
@@ -28,7 +31,10 @@ SCAN_INPUTS := scripts/scan_sim scripts/scan_shift_tb.sv scripts/cell_models.py 
 check-reset check-floorplan check-floorplan-scan check-scan check-clocks check-vt check-power check-views: \
 	export BUILD_DIR = $(CHECK_BUILD)
 
-.PHONY: check-reset check-floorplan check-floorplan-scan check-scan check-clocks check-vt check-power check-selftest
+check-floorplan check-floorplan-scan: export CHECK_OUTLINE := $(CHECK_OUTLINE)
+
+.PHONY: check-reset check-floorplan check-floorplan-scan check-scan check-clocks check-vt check-power check-selftest \
+	check-spares
 
 # FOUR-STATE RESET SIMULATION
 check-reset: $(RESET_INPUTS) $(CHECK_BUILD)/1_synth.v
@@ -41,6 +47,11 @@ check-floorplan: scripts/check_floorplan.tcl $(FLOORPLAN_DB) flow/floorplan.tcl
 check-floorplan-scan: scripts/check_floorplan.tcl $(SCAN_DB) $(dir $(SCAN_DB))scan_chains.txt
 	CHECK_DB=$(SCAN_DB) CHECK_SCAN=1 SCAN_CHAINS=$(dir $(SCAN_DB))scan_chains.txt \
 	    $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+# SPARE CELLS
+# Release 2.0 only. The chain list is the one beside the database.
+check-spares: scripts/check_spares.tcl $(SPARE_DB)
+	CHECK_DB=$(SPARE_DB) $(CHECK_OPENROAD) scripts/check_spares.tcl
 
 # SCAN SHIFT SIMULATION
 # The chain list is the one that the scan stage wrote beside the netlist.
@@ -95,3 +106,4 @@ check-views: scripts/read_views.tcl flow/setup.tcl $(VIEW_FILES)
 	CHECK_VIEWS=$(CHECK_VIEWS) CHECK_NETLIST=$(CHECK_BUILD)/7_final.v THREADS=$(CHECK_THREADS) \
 	    $(CHECK_OPENROAD) scripts/read_views.tcl
 check-selftest: scripts/read_views.tcl tests/faults/short_scan_chain.py
+check-selftest: scripts/check_spares.tcl tests/faults/spare_cells.tcl

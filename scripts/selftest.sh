@@ -6,6 +6,7 @@ NETLIST=${NETLIST:-build/flow/1_synth.v}
 DATABASE=${DATABASE:-build/flow/3_1_global.odb}
 SCAN_DB=${SCAN_DB:-build/flow/3_scan.odb}
 SCAN_NETLIST=${SCAN_NETLIST:-build/flow/7_final.v}
+SPARE_DB=${SPARE_DB:-build/compact/7_final.odb}
 WORK=${WORK:-build/checks/selftest}
 OPENROAD="openroad -no_init -no_splash -exit"
 export THREADS=${THREADS:-4}
@@ -136,6 +137,33 @@ else
 fi
 expect_failure scan_sim_netlist "netlist .* not found" \
     scripts/scan_sim --netlist "$WORK/missing.v" --chains "$WORK/missing.txt" --build "$WORK/scan_sim"
+
+# SPARE CELLS
+# With a database of release 2.0, a copy loses the XOR2 of group 1, and group 0 is moved onto the
+# group farthest from it, which leaves its own corner uncovered.
+spare_list="$(dirname "$SPARE_DB")/scan_chains.txt"
+if [ -f "$SPARE_DB" ] && [ -f "$spare_list" ]; then
+    cp "$SPARE_DB" "$WORK/spares.odb"
+    if FAULT_DB="$WORK/spares.odb" $OPENROAD tests/faults/spare_cells.tcl > "$WORK/spare_damage.log" 2>&1; then
+        expect_failure spares_mix "spare_g01 has 0 xor2 cells, not 1" \
+            env CHECK_DB="$WORK/spares.odb" SCAN_CHAINS="$spare_list" $OPENROAD scripts/check_spares.tcl
+        expect_failure spares_spacing "samples are farther than 15 um from every group centre" \
+            env CHECK_DB="$WORK/spares.odb" SCAN_CHAINS="$spare_list" $OPENROAD scripts/check_spares.tcl
+    else
+        echo "selftest: FAIL the spare cells could not be damaged in a copy of $SPARE_DB (log $WORK/spare_damage.log)"
+        failures=$((failures + 1))
+    fi
+    rm -f "$WORK/spares.odb"
+else
+    echo "selftest: note no spare cell database at $SPARE_DB, spare damage not tried"
+fi
+expect_failure spares_missing "database .* not found" env CHECK_DB="$WORK/missing.odb" $OPENROAD scripts/check_spares.tcl
+printf 'chain position instance cell clock_root\n0 0 lone_flop SDFHx1_ASAP7_75t_L clk_core\n' > "$WORK/one_chain.txt"
+expect_failure spares_none "no spare cell" \
+    env CHECK_DB="$DATABASE" SCAN_CHAINS="$WORK/one_chain.txt" $OPENROAD scripts/check_spares.tcl
+printf 'chain position instance cell clock_root\n0 first lone_flop SDFHx1_ASAP7_75t_L clk_core\n' > "$WORK/bad_chain.txt"
+expect_failure spares_chain_line "line 2 cannot be read" \
+    env CHECK_DB="$DATABASE" SCAN_CHAINS="$WORK/bad_chain.txt" $OPENROAD scripts/check_spares.tcl
 
 # CLOCK REPORT
 # The floorplan or global placement has no clock tree.

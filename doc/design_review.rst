@@ -246,3 +246,58 @@ The review's fifth point, that a configuration with a name of its own fails the 
 a limits file of that name is locked, does not hold. A configuration of another name that includes
 the locked limits file passes the lock check, with rtl/ locked too, so the change's own targets
 stay in its configuration (``signoff/gusli_cal_eco.toml``).
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan of the compact derivative was reviewed in the same way, with the outline, density, scan,
+flow and run-time cases worked through it. Four findings stand.
+
+.. list-table:: Findings of the review of the release 2.0 plan
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR2-1
+     - Releases 1.0 and 1.1 take 296 to 330 minutes in one make signoff. Release 2.0 would add
+       about 150 minutes, more than a session holds, and side by side the runs need about 19
+       threads on 15 cores and 40 of the 48 GB for two detailed routes. R10's databases already
+       differed from R9's when the machine was shared.
+     - high
+     - make signoff stays releases 1.0 and 1.1. Release 2.0 has its own clean-checkout target,
+       make signoff-compact, and the two never run side by side at full thread counts.
+     - The two clean-checkout runs at the release commit, each with its time and peak memory in
+       its run record
+   * - DR2-2
+     - The 2 um halos take about 3,860 um2, which does not shrink with the outline. The area left
+       for cells falls to about 14,590 um2, the routed cells would fill about 66% of it, release
+       1.0's density of 0.62 does not fit, and the floorplan check's band of 50 to 56% fails the
+       derivative.
+     - high
+     - Banks back to back and 1 um halos on sides without pins (15,967 um2 left for cells), the
+       fill derived in the specification and held by the floorplan check with the compact
+       outline, a density of 0.70, and a trial to global route before detailed routing.
+     - The floorplan check in CI (``compact-global``), run record C1
+   * - DR2-3
+     - Spares inserted during placement are in ``3_place.odb``, and the scan stage takes every
+       SDFH as a chain member. A spare's tied clock makes each group a clock domain with no
+       synchronizer, the stage stops, and the floorplan check fails a scan flop on no chain.
+     - medium
+     - Spares carry the prefix ``spare_`` and are placed in a stage of their own after scan
+       stitching and before the clock tree. The scan and floorplan checks skip the prefix. The
+       specification says how a spare flop put to use joins a chain and a gated leaf clock.
+     - The scan shift simulation and floorplan check on release 2.0, and ``check_spares``, which
+       fails on a damaged copy (``spare_group_incomplete``)
+   * - DR2-4
+     - Utilization 0.53, density 0.62 and 8 threads are written into release 1.0's scripts.
+       Making them take the derivative's values edits the frozen base on which the release 1.1
+       ECO is defined, and changes every stamp from the floorplan on.
+     - medium
+     - Release 1.0's scripts stay as they are. The derivative has its own floorplan, placement and
+       spare-cell scripts, make include and build folder, and reuses the unchanged stage scripts.
+     - make signoff from a clean checkout at the release commit, with releases 1.0 and 1.1 byte for
+       byte as R9 and both record checks matching

@@ -976,3 +976,144 @@ The stages run in this order:
 
 Release 1.0's base layout has no spare cells, so the new cells are placed in the base layers and
 the change is not a metal-only ECO.
+
+Release 2.0: compact derivative
+-------------------------------
+
+Release 2.0 is release 1.1's function for a slot with less room. The RTL with the release 1.1
+patch, its bench, the ports and their edges, the modes, clocks, constraints and limits stay as
+they are. Only the outline changes: 1.3:1 at 60% starting utilization, which replaces the 53% of
+releases 1.0 and 1.1 for this configuration alone, with the die at most 27,000 um2. The block is
+laid out again from synthesis as a new base, so it also carries spare cells for later metal-only
+changes. It is signed off by ``signoff/gusli_cal_compact.toml``, which includes the locked
+``gusli_cal_compact.limits.toml``, and built by ``make VARIANT=compact`` in ``build/compact``.
+
+Outline
+~~~~~~~
+
+.. list-table:: Outline of release 2.0
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cells and SRAMs (release 1.1's synthesis)
+     - 7,992.5 + 7,734.7 = 15,727.2 um2
+   * - Core area at 60%
+     - 15,727.2 / 0.60 = 26,212 um2
+   * - Width, sqrt(26,212 x 1.3), snapped down to sites
+     - 184.59 um, 3,418 sites of 0.054 um = 184.572 um
+   * - Height, width / 1.3, snapped down to rows
+     - 141.98 um, 525 rows of 0.27 um = 141.750 um
+   * - Die, with 1.08 um on each side
+     - 186.732 x 143.910 um = 26,872.6 um2, 11.6% less than release 1.0's 30,389 um2
+   * - Starting utilization
+     - 60.1%
+
+Floorplan
+~~~~~~~~~
+
+The structure of release 1.0 stays, because the data flow does not change: bank rows flush with
+the north and south core edges, twiddle and window near the centre, the three sequencer SRAMs at
+the east end, and the clock ports at the middle of the south edge. What changes is the space
+around the SRAMs, which does not shrink with the outline. With release 1.0's 2 um halos on every
+side and 4 um between the two pairs of a lane, the SRAMs and their halos would take about
+11,600 um2 of the 26,180 um2 core, and the routed cells would fill about 66% of the rest.
+
+- The two pairs of a lane stand back to back, 1.08 um apart (4 um in release 1.0). Their backs
+  carry no pins, and the tap step cuts the rows between them either way.
+- Sides with pins keep the 2 um halo, since cells against the pins would block their access.
+  Sides without pins keep 1 um, and the back of a pair half its gap. The tap step cuts the rows
+  2 um to each side of an SRAM and 1 um above and below it.
+- A lane is 4 x 8.36 + 2 x 12 + 1.08 = 58.52 um wide. The row is the capture margin of 10 um, two
+  lanes, two lane gaps and the 16.72 um sequencer column, so each lane gap is 20.41 um.
+- The bank rows take 84 um of the height and leave a centre band of 57.7 um. The 42 um twiddle
+  and window SRAMs stand in its middle with 7.85 um above and below them, of which 5.85 um are
+  rows once both halos are out.
+
+.. list-table:: Area left for cells (row area less the halos on rows)
+   :header-rows: 1
+
+   * - Quantity
+     - Release 1.0
+     - Release 2.0
+   * - Core
+     - 29,634 um2
+     - 26,163 um2
+   * - Area left for cells
+     - 17,933 um2
+     - 15,967 um2
+   * - Synthesized cells, fill at global placement
+     - 44.9%
+     - 50.4%
+   * - Cells after scan and spares, fill
+     - 48.5%
+     - 55.1% (trial, 70 groups)
+
+Release 1.0 grew by 15.7% from global placement to the routed database (8,049 to 9,310 um2 of
+cells), almost all of it scan flops, clock tree and hold buffers. At that growth release 2.0's
+routed cells fill about 58% of the area left for them, plus about 0.4 points of spare cells. The
+floorplan check holds the fill to at most 53% before repair and 62% at the placed and scan
+stages, and the utilization to 60 +/- 3 points before repair and at most 68% after.
+
+Placement pads each cell by one site on either side, as in release 1.0. The synthesized cells
+with their padding take 62% of the area left for cells (55% in release 1.0, at a density of
+0.62), so the density target is 0.70, the same ratio above the padded fill.
+
+Pins
+~~~~
+
+The pin plan is release 1.0's on shorter edges. The 134 capture pins use the whole west edge, at
+about 1.07 um, since the bank rows start 10 um inside it. The 59 RF control pins and ``alarm`` sit
+on the east edge between the limits SRAM and the results SRAM, a span of 22.2 um, about 0.38 um a
+pin. On the south edge the scan and test pins (19) take the 10 um west corner, the clocks, reset
+and monitor pins (7) the 20.4 um gap between lanes 2 and 3, and APB (83) the 26.8 um between lane
+3 and the limits SRAM, about 0.32 um a pin. Every span is above the 0.144 um that the pin placer
+keeps between pins.
+
+Power grid
+~~~~~~~~~~
+
+The grid of release 1.0 is kept (``flow/pdn.tcl``). The same power is drawn from 11.6% less area,
+through the same straps and the same 63 M9 feed points per rail (nine M9 pins, seven points each
+along 143.9 um). Static drop in a strapped grid scales with the current per unit area, so the
+expected drop is 2.03% x 30,389 / 26,873 = 2.30% on VDD and 1.86% x 1.131 = 2.10% on VSS, within
+the 2.5% limit. Wider M5 and M6 straps would take signal tracks from M5 and M6, which the trial
+used at 9.9% and 18.8%, so the straps stay as they are unless the routed run shows otherwise.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed in a stage of their own (``flow/compact/spares.tcl``) after scan stitching
+and before the clock tree, so that the scan stage never sees them and the tree builder is free to
+build around them.
+
+- Groups stand on a square grid of 9 by 7 over the core, 20.51 x 20.25 um, so every point of a
+  grid cell is within 14.41 um of its centre. A centre that falls on an SRAM moves to the nearest
+  point of the standard-cell area, and any point still farther than 14.6 um from every group gets
+  a group of its own. The check holds every point of the standard-cell area to 15 um from a
+  group's centre, which leaves legalization 0.4 um.
+- A group holds two INVx2, one each of BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1 and AO22x1,
+  one SDFHx1, and a TIELOx1 that ties every input. The kit has no multiplexer cell, so AO22 with an
+  inverter serves as one. The release 1.1 patch needed 39 gates and 9 flops in a few clusters, so
+  two to four groups within 30 um give such a change its gates and flops.
+- 63 groups of 11 cells are 693 cells, about 1% of the 70,000 cells after the clock tree.
+- Every spare is RVT and FIRM, and every output is left open. The gates, the tie cells and the tie
+  nets are dont_touch. The flops are not, because a dont_touch flop stops the tree builder.
+- Spare flops have their clock, scan enable, scan input and data tied low, and are on no chain
+  and in no clock tree. The scan and floorplan checks skip the prefix ``spare_`` for that reason.
+
+A spare flop that a change puts to use joins a chain in metal: its scan input takes the output of
+a chain neighbour on the same leaf clock, its scan enable the nearest scan_en buffer, and the
+chain list is updated. It takes a gated leaf clock, since each sink on the ungated branch of the
+core clock costs about 0.76 uW in idle (0.644 mW over 849 sinks on R6).
+
+Flow
+~~~~
+
+Release 1.0's flow scripts stay as they are, because the release 1.1 ECO is defined on them, and
+release 1.0 and 1.1 keep building byte for byte. The derivative has its own floorplan
+(``flow/compact/floorplan.tcl``), placement (``flow/compact/place.tcl``, which differs from
+release 1.0's only in the density) and spare-cell scripts, and its own make include
+(``flow/compact/compact.mk``). Release 1.0's scripts run every other stage on ``build/compact``.
+Release 1.0's scan stage writes ``3_scan.odb``, which is kept as ``3_1_stitch.odb``. The spare
+stage writes ``3_scan.odb``, the name under which the clock tree stage reads its input.

@@ -9,11 +9,19 @@ each delivered view contains.
 Hand-off views
 --------------
 
-Integration takes the views of release 1.1. They are written from the ECO database by
-``make eco-build`` and land under ``build/eco/`` (``views/`` and ``7_final.*``). The views under
-``build/flow/``, from ``make views``, are release 1.0. The file names below are the same in both
-folders, and ``make check-views`` reads each view back with the tools (with
-``CHECK_BUILD=build/eco`` for release 1.1).
+Integration takes the views of release 1.1 for the full-size slot. They are written from the ECO
+database by ``make eco-build`` and land under ``build/eco/`` (``views/`` and ``7_final.*``). The
+views under ``build/flow/``, from ``make views``, are release 1.0. A slot with less room takes
+release 2.0, the compact derivative with the same function, ports and modes in a 186.732 x
+143.910 um outline, whose views ``make compact`` writes under ``build/compact/``. Its pins lie on
+the same edges in the same groups as in release 1.1, but at other positions, so its abstract and
+models do not replace release 1.1's. The file names below are the same in all three folders, and
+``make check-views`` reads each view back with the tools (with ``CHECK_BUILD=build/eco`` for
+release 1.1 and ``CHECK_BUILD=build/compact`` for release 2.0).
+
+Release 2.0 also contains 63 groups of spare cells, named ``spare_g00_*`` to ``spare_g62_*``, for
+metal-only changes. Their outputs are open and their inputs tied low, so they appear in the
+netlist and the leakage of the models but in no timing arc.
 
 .. list-table::
    :header-rows: 1

@@ -135,6 +135,15 @@ parasitics and the sign-off command's own timing.
      - 0
      - 0
      - 69,797 and 69,840 cells, as R7 and R8
+   * - C1
+     - 3e6dbbe
+     - release 2.0 trial: synthesis, floorplan, placement, scan, spare cells, clock tree, global route
+     - +16.5 placed; -5.4 with scan flops; +4.6 after repair at global route (C2)
+     - 0 placed; -13.9 with scan flops
+     - +1.1 at global route
+     - 0
+     - n/a
+     - 63,574 cells at scan, 63.8% of a 26,163 um2 core
 
 Records: ``p1_first_placement.rst``, ``r1_first_route.rst``, ``r2_second_route.rst``,
 ``r3_third_route.rst``, ``r4_fourth_route.rst``, ``r4_ir_corrected_limits.rst``,
@@ -145,4 +154,5 @@ lines of those sign-off runs and the summary lines of the project's checks.
 ``r8_release_1_0_compared.txt`` is release 1.0's configuration run without ``--record``,
 ``r9_release_1_1_new_bench.txt`` release 1.1's configuration with the bench of commit 0968094, and
 ``r9_mutant_draws.txt`` the other draws of mutants on that bench.
-``r10_release_1_1.txt`` is the release run of release 1.1 at commit b825997.
+``r10_release_1_1.txt`` is the release run of release 1.1 at commit b825997. Release 2.0's runs
+are C1 onwards: ``c1_compact_trial.rst``.

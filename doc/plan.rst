@@ -1073,12 +1073,31 @@ keeps between pins.
 Power grid
 ~~~~~~~~~~
 
-The grid of release 1.0 is kept (``flow/pdn.tcl``). The same power is drawn from 11.6% less area,
-through the same straps and the same 63 M9 feed points per rail (nine M9 pins, seven points each
-along 143.9 um). Static drop in a strapped grid scales with the current per unit area, so the
-expected drop is 2.03% x 30,389 / 26,873 = 2.30% on VDD and 1.86% x 1.131 = 2.10% on VSS, within
-the 2.5% limit. Wider M5 and M6 straps would take signal tracks from M5 and M6, which the trial
-used at 9.9% and 18.8%, so the straps stay as they are unless the routed run shows otherwise.
+The same power is drawn from 11.6% less area, through the same 63 M9 feed points per rail (nine
+M9 pins, seven points each along 143.9 um). Static drop in a strapped grid scales with the current
+per unit area, so release 1.0's grid would drop about 2.03% x 30,389 / 26,873 = 2.30% on VDD. The
+first routed run of the derivative (C2), on release 1.0's grid, dropped 2.62% on VDD, above the
+2.5% limit, and 1.9% to 2.6% along the whole south bank row against 0.9% to 1.8% in the north.
+
+We tried three grids on C2's routed database with the sign-off command's own power and solver
+settings, each rebuilt in place by pdngen:
+
+.. list-table:: Static drop on VDD of C2's database
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+   * - Release 1.0's grid (as routed)
+     - 2.62%
+   * - M7 straps at half pitch, 5.4 um
+     - 2.42%
+   * - M8 straps at half pitch, 10.8 um
+     - 1.30% (VSS 1.02%)
+
+Between two M8 straps the current runs along the 0.544 um M7 straps, up to 10.8 um in release
+1.0's grid. Halving the M8 pitch halves that run and doubles the M7 to M8 vias. M8 carries no
+signals, so no signal track is lost, and the M9 pins and feed points stay as they are. The
+derivative's grid (``flow/compact/pdn.tcl``) is release 1.0's with M8 at 10.8 um.
 
 Spare cells
 ~~~~~~~~~~~

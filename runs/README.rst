@@ -144,6 +144,15 @@ parasitics and the sign-off command's own timing.
      - 0
      - n/a
      - 63,574 cells at scan, 63.8% of a 26,163 um2 core
+   * - C2
+     - 3e6dbbe
+     - release 2.0 routed, ECO, recovery, GDS, views, whole sign-off run: 27 pass, static drop fails (VDD 2.62%)
+     - +4.8
+     - 0
+     - +2.6 (shift, FF)
+     - 0
+     - 0
+     - 70,383 cells, 9,392.1 um2, 66.1%
 
 Records: ``p1_first_placement.rst``, ``r1_first_route.rst``, ``r2_second_route.rst``,
 ``r3_third_route.rst``, ``r4_fourth_route.rst``, ``r4_ir_corrected_limits.rst``,
@@ -155,4 +164,4 @@ lines of those sign-off runs and the summary lines of the project's checks.
 ``r9_release_1_1_new_bench.txt`` release 1.1's configuration with the bench of commit 0968094, and
 ``r9_mutant_draws.txt`` the other draws of mutants on that bench.
 ``r10_release_1_1.txt`` is the release run of release 1.1 at commit b825997. Release 2.0's runs
-are C1 onwards: ``c1_compact_trial.rst``.
+are C1 onwards: ``c1_compact_trial.rst``, ``c2_compact_full.rst``.

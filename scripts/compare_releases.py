@@ -74,8 +74,15 @@ def read_checks(paths):
         "insertion_fast": r"\n\s*clk_fast\s+[0-9.]+/([0-9.]+)\s",
         "insertion_scan": r"\n\s*scan_clk\s+no sinks\s+no sinks\s+no sinks\s+no sinks\s+[0-9.]+/([0-9.]+)\s",
     }
+    sections = {"skew": "skew ps, domain (clock)", "insertion_fast": "min/max ps, clock port",
+                "insertion_scan": "min/max ps, clock port"}
     for key, pattern in patterns.items():
-        match = re.search(pattern, text)
+        start = 0
+        if key in sections:
+            start = text.rfind(sections[key])
+            if start < 0:
+                fail(f"{path}: no section '{sections[key]}'")
+        match = re.search(pattern, text[start:])
         if not match:
             fail(f"{path}: no line for {key}")
         found[key] = match.groups()

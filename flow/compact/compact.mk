@@ -1,7 +1,7 @@
 # RELEASE 2.0
 # The function of release 1.1 laid out again in the compact outline. Its synthesis is the patched
-# RTL's, as synthesized for release 1.1. Floorplan, placement and the spare cells have scripts of
-# their own, and every other stage is release 1.0's script on the folder build/compact. The
+# RTL's, as synthesized for release 1.1. Floorplan, power grid, placement and the spare cells have
+# scripts of their own, and every other stage is release 1.0's script on the folder build/compact. The
 # targets below run a make of their own with VARIANT=compact.
 COMPACT_BUILD := build/compact
 COMPACT_MAKE := $(MAKE) --no-print-directory VARIANT=compact
@@ -12,7 +12,7 @@ $(STAMPS)/synth: $(ECO_BUILD)/1_synth.v FORCE
 	$(call update_stamp,true)
 $(STAMPS)/floorplan: $(BUILD)/1_synth.v flow/setup.tcl flow/compact/floorplan.tcl FORCE
 	$(call update_stamp,$(TOOLS))
-$(STAMPS)/pdn: $(BUILD)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl FORCE
+$(STAMPS)/pdn: $(BUILD)/2_floorplan.odb flow/setup.tcl flow/compact/pdn.tcl FORCE
 	$(call update_stamp,$(TOOLS))
 $(STAMPS)/global: $(BUILD)/2_pdn.odb flow/setup.tcl flow/compact/place.tcl $(SDC) FORCE
 	$(call update_stamp,$(TOOLS))
@@ -32,7 +32,7 @@ floorplan: $(BUILD)/2_pdn.odb
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(OPENROAD) flow/compact/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; false; }
 $(BUILD)/2_pdn.odb: $(STAMPS)/pdn
-	$(OPENROAD) flow/pdn.tcl > $(LOGS)/2_pdn.log 2>&1 || { tail -20 $(LOGS)/2_pdn.log; false; }
+	$(OPENROAD) flow/compact/pdn.tcl > $(LOGS)/2_pdn.log 2>&1 || { tail -20 $(LOGS)/2_pdn.log; false; }
 
 # PLACEMENT
 place: $(BUILD)/3_place.odb

@@ -1051,7 +1051,8 @@ side and 4 um between the two pairs of a lane, the SRAMs and their halos would t
 
 Release 1.0 grew by 15.7% from global placement to the routed database (8,049 to 9,310 um2 of
 cells), almost all of it scan flops, clock tree and hold buffers. At that growth release 2.0's
-routed cells fill about 58% of the area left for them, plus about 0.4 points of spare cells. The
+routed cells fill about 58% of the area left for them, plus about 0.4 points of spare cells. C3's
+routed cells (9,392 um2 with the spares) fill 58.8%. The
 floorplan check holds the fill to at most 53% before repair and 62% at the placed and scan
 stages, and the utilization to 60 +/- 3 points before repair and at most 68% after.
 
@@ -1097,7 +1098,8 @@ settings, each rebuilt in place by pdngen:
 Between two M8 straps the current runs along the 0.544 um M7 straps, up to 10.8 um in release
 1.0's grid. Halving the M8 pitch halves that run and doubles the M7 to M8 vias. M8 carries no
 signals, so no signal track is lost, and the M9 pins and feed points stay as they are. The
-derivative's grid (``flow/compact/pdn.tcl``) is release 1.0's with M8 at 10.8 um.
+derivative's grid (``flow/compact/pdn.tcl``) is release 1.0's with M8 at 10.8 um. Built from
+the floorplan on with it, the clean-checkout run C3 drops 1.30% on VDD and 1.02% on VSS.
 
 Spare cells
 ~~~~~~~~~~~

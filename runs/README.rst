@@ -153,6 +153,15 @@ parasitics and the sign-off command's own timing.
      - 0
      - 0
      - 70,383 cells, 9,392.1 um2, 66.1%
+   * - C3
+     - 01bef0b
+     - release 2.0, fresh clone, empty build folder, one ``make signoff-compact``: SIGNOFF PASS (29, record compared), every own check
+     - +5.1
+     - 0
+     - +2.4 (shift, FF)
+     - 0
+     - 0
+     - 70,383 cells, 9,392.1 um2, 66.1%
 
 Records: ``p1_first_placement.rst``, ``r1_first_route.rst``, ``r2_second_route.rst``,
 ``r3_third_route.rst``, ``r4_fourth_route.rst``, ``r4_ir_corrected_limits.rst``,
@@ -164,4 +173,5 @@ lines of those sign-off runs and the summary lines of the project's checks.
 ``r9_release_1_1_new_bench.txt`` release 1.1's configuration with the bench of commit 0968094, and
 ``r9_mutant_draws.txt`` the other draws of mutants on that bench.
 ``r10_release_1_1.txt`` is the release run of release 1.1 at commit b825997. Release 2.0's runs
-are C1 onwards: ``c1_compact_trial.rst``, ``c2_compact_full.rst``.
+are C1 onwards: ``c1_compact_trial.rst``, ``c2_compact_full.rst``, ``c3_clean_checkout.rst`` with
+``c3_signoff.txt``.

@@ -16,7 +16,9 @@ b825997 (run R10), whose build and configuration inputs are those of this commit
 1.0, then the release 1.1 ECO on its routed database, and gave SIGNOFF PASS for both
 configurations, every own check and the loss-flag proofs passing and both record checks matching
 the committed figures (`runs/r10_signoff.txt`, record `runs/r10_clean_checkout.rst`). R9 had done
-the same at commit ea9012b (`runs/r9_clean_checkout.rst`).**
+the same at commit ea9012b (`runs/r9_clean_checkout.rst`). Release 2.0, the compact derivative,
+passes its own clean-checkout sign-off at commit 01bef0b (run C3) and is not yet released
+(Release 2.0 below).**
 Release 1.1 adds latched clock-loss flags to the register file, STATUS[11] FAST_LOSS_SEEN,
 STATUS[12] SAFE_LOSS_SEEN and CTRL[6] LOSS_CLR (`doc/interface.rst`), as a functional ECO on
 release 1.0's routed database. R9 rebuilt both databases byte for byte as R7 (release 1.0) and R8
@@ -29,40 +31,41 @@ record 21 of 21 (`runs/r10_release_1_1.txt`). `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures of release 1.1 are from R8 at commit 7281870 and those of release 1.0 from R7 at commit
-99f4b54. R9 (commit ea9012b) and R10 (commit b825997), each from a clean checkout, gave every one
-of them again. Timing and power
+Figures of release 2.0 are from C3, a clean checkout of commit 01bef0b. Figures of release 1.1
+are from R8 at commit 7281870 and those of release 1.0 from R7 at commit 99f4b54. R9 (commit
+ea9012b) and R10 (commit b825997), each from a clean checkout, gave every one of them again. Timing and power
 figures that involve the SRAMs rest on their typical-only views and are estimates.
 
-| Target | Limit | R8 (release 1.1) | R7 (release 1.0) | Met |
-|---|---|---|---|---|
-| FFT of four channels, start to done seen | at most 2,650 core cycles | 2,633 | 2,633 (`FIGURE fft_cycles`, bench workload) | yes |
-| Setup, SS, fast / mon / shift | slack at least 0 | +12.0 / +314.3 / +818.3 ps | +12.0 / +422.2 / +818.3 ps | yes |
-| Hold, FF, fast and mon / shift | slack at least 0 | +10.0 / +10.0 ps | +11.1 / +10.6 ps | yes |
-| Skew per domain, SS | at most 80 ps | core 67.6 | core 67.0, clk_cap 22.4, clk_safe 3.9, pclk 2.5, clk_fast 1.1 ps | yes |
-| Insertion delay from each clock port, SS | at most 350 ps | clk_fast 318.1, scan_clk 325.4 (shift) | clk_fast 317.6, clk_safe 315.9 (mon), scan_clk 324.9 (shift), clk_cap 175.7, pclk 102.2 ps | yes |
-| Clock slew at register clock pins (sign-off) | at most 60 ps | 38.8 ps | 38.8 ps | yes |
-| Idle standard-cell power | at most 14% of full load at SS and TT | 13.60% at SS, 12.14% at TT | 13.52% at SS, 12.06% at TT | yes |
-| Power, workload at TT | none | 63.6 mW | 63.6 mW | |
-| Static IR drop per rail, from the M9 pins | at most 2.5% | 2.03% VDD, 1.86% VSS | 2.03% VDD, 1.86% VSS | yes |
-| SLVT share | at most 25% of cells | 0.71% of 69,840 cells | 0.69% of 69,797 cells | yes |
-| Outline | at most 30,500 um2, 1.3:1, 53% at start | unchanged, 58.2% of the core | 198.5 x 153.1 um, 30,389 um2; 58.2% of the core routed | yes |
-| Signal routing | M1 to M7 | M2 to M7 | M2 to M7 (M1 pin access only) | yes |
-| DRC, LVS, routing | no violation | pass | pass | yes |
-| Line and branch coverage | at least 90% | 99.3%, 98.5% (patched RTL) | 99.3% lines, 98.5% branches | yes |
-| Mutants | 85% of 30, 70% of 20 control | 100%, 100% (96.7%, 95.0% by the main bench alone) | 100%, 100% (96.7%, 95.0% by the main bench alone) | yes |
-| Scan shift through all 8 chains | every chain flushes | pass, 992 to 1,008 flops a chain | pass, 992 to 999 flops a chain | yes |
-| Four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | pass on RTL and synthesized netlist | yes |
-| Hand-off views read back | every view | 14 of 14 | 14 of 14 | yes |
-| ECO: cells added / removed / moved, nets rerouted | at most 80 / 15 / 0 / 190 | 58 / 15 / 0 / 177 | | yes |
-| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 8 of 8 steps pass in 23 minutes at 4 threads, commit 61b3dd8 (18 minutes at 055543c); the landing CI of b825997 passed in 1,131 s | | yes |
+| Target | Limit | C3 (release 2.0) | R8 (release 1.1) | R7 (release 1.0) | Met |
+|---|---|---|---|---|---|
+| FFT of four channels, start to done seen | at most 2,650 core cycles | 2,633 | 2,633 | 2,633 (`FIGURE fft_cycles`, bench workload) | yes |
+| Setup, SS, fast / mon / shift | slack at least 0 | +5.1 / +414.6 / +818.6 ps | +12.0 / +314.3 / +818.3 ps | +12.0 / +422.2 / +818.3 ps | yes |
+| Hold, FF, fast and mon / shift | slack at least 0 | +9.7 / +2.4 ps | +10.0 / +10.0 ps | +11.1 / +10.6 ps | yes |
+| Skew per domain, SS | at most 80 ps | core 68.9, clk_cap 22.2, clk_safe 2.7, pclk 1.6, clk_fast 1.0 ps | core 67.6 | core 67.0, clk_cap 22.4, clk_safe 3.9, pclk 2.5, clk_fast 1.1 ps | yes |
+| Insertion delay from each clock port, SS | at most 350 ps | clk_fast 316.1, clk_safe 311.7 (mon), scan_clk 319.1 (shift), clk_cap 172.4, pclk 94.2 ps | clk_fast 318.1, scan_clk 325.4 (shift) | clk_fast 317.6, clk_safe 315.9 (mon), scan_clk 324.9 (shift), clk_cap 175.7, pclk 102.2 ps | yes |
+| Clock slew at register clock pins (sign-off) | at most 60 ps | 37.7 ps | 38.8 ps | 38.8 ps | yes |
+| Idle standard-cell power | at most 14% of full load at SS and TT | 13.64% at SS, 12.17% at TT, spare cells included | 13.60% at SS, 12.14% at TT | 13.52% at SS, 12.06% at TT | yes |
+| Power, workload at TT | none | 63.5 mW | 63.6 mW | 63.6 mW | |
+| Static IR drop per rail, from the M9 pins | at most 2.5% | 1.30% VDD, 1.02% VSS | 2.03% VDD, 1.86% VSS | 2.03% VDD, 1.86% VSS | yes |
+| SLVT share | at most 25% of cells | 0.80% of 70,383 cells | 0.71% of 69,840 cells | 0.69% of 69,797 cells | yes |
+| Outline | at most 30,500 um2 (release 2.0: 27,000 um2), 1.3:1, 53% at start (release 2.0: 60%) | 186.7 x 143.9 um, 26,873 um2, 60.1% at start; 66.1% of the core routed | unchanged, 58.2% of the core | 198.5 x 153.1 um, 30,389 um2; 58.2% of the core routed | yes |
+| Signal routing | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 (M1 pin access only) | yes |
+| DRC, LVS, routing | no violation | pass | pass | pass | yes |
+| Line and branch coverage | at least 90% | 99.3%, 98.5% (patched RTL) | 99.3%, 98.5% (patched RTL) | 99.3% lines, 98.5% branches | yes |
+| Mutants | 85% of 30, 70% of 20 control | 100%, 100% (96.7%, 95.0% by the main bench alone) | 100%, 100% (96.7%, 95.0% by the main bench alone) | 100%, 100% (96.7%, 95.0% by the main bench alone) | yes |
+| Scan shift through all 8 chains | every chain flushes | pass, 994 to 1,000 flops a chain, 63 spare flops left out | pass, 992 to 1,008 flops a chain | pass, 992 to 999 flops a chain | yes |
+| Four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | pass on RTL and synthesized netlist | pass on RTL and synthesized netlist | yes |
+| Hand-off views read back | every view | 14 of 14 | 14 of 14 | 14 of 14 | yes |
+| ECO: cells added / removed / moved, nets rerouted | at most 80 / 15 / 0 / 190 | not an ECO | 58 / 15 / 0 / 177 | | yes |
+| Spare cells (release 2.0) | about 1% of the cells, a group within 15 um of every point | 693 cells, 0.98% of 70,383, worst 14.49 um | | | yes |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 9 of 9 steps pass in 26 minutes at commit 249a38d, beside C2's detailed route | 8 of 8 steps pass in 23 minutes at 4 threads, commit 61b3dd8 (18 minutes at 055543c); the landing CI of b825997 passed in 1,131 s | | yes |
 
 Skew and insertion delay per domain and clock port of release 1.0, from `make check-clocks` on R7
 (ps; "no sinks" where that clock reaches no register of the domain in that mode). R8 differs by at
 most 0.6 ps in skew and 0.5 ps in insertion (run record R8):
 
 | Skew, domain (clock) | fast SS | fast FF | mon SS | mon FF | shift SS | shift FF |
-|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|
 | core (clk_fast, clk_safe or scan_clk) | 67.0 | 58.9 | 67.0 | 58.9 | 67.0 | 58.9 |
 | clk_fast side | 1.1 | 1.0 | 1.1 | 1.0 | 1.1 | 1.0 |
 | clk_safe side | 3.9 | 3.5 | 3.9 | 3.5 | 3.9 | 3.5 |
@@ -70,7 +73,7 @@ most 0.6 ps in skew and 0.5 ps in insertion (run record R8):
 | pclk | 2.5 | 2.7 | 2.5 | 2.7 | 2.5 | 2.7 |
 
 | Insertion min/max, port | fast SS | fast FF | mon SS | mon FF | shift SS | shift FF |
-|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|
 | clk_fast | 86.2/317.6 | 53.1/212.6 | 86.2/87.2 | 53.1/54.1 | no clock | no clock |
 | clk_safe | 90.3/94.2 | 55.3/58.9 | 90.3/315.9 | 55.3/211.1 | no clock | no clock |
 | clk_cap | 153.4/175.7 | 93.7/111.4 | 153.4/175.7 | 93.7/111.4 | no clock | no clock |
@@ -241,6 +244,62 @@ Open for release 1.1:
 - Mon setup falls from +422.2 to +314.3 ps on the max-delay bound into release 1.0's synchronizer
   of the loss flags, which shares its source net with the new synchronizer's hold buffers.
 
+## Release 2.0
+
+![Routed layout of gusli_cal release 2.0, run C3](runs/compact_routed.png)
+
+Release 2.0 is the compact derivative for a slot with less room: the function of release 1.1 (the
+RTL with the release 1.1 patch, and its bench), the same ports on the same edges, the same modes,
+clocks, constraints and limits, laid out again from synthesis in a 1.3:1 outline at 60% starting
+utilization, 186.732 x 143.910 um (26,873 um2, 11.6% less than release 1.0). It is a new base, so
+it carries 63 groups of spare cells for later metal-only changes (`doc/plan.rst`, Release 2.0:
+compact derivative). Its configuration is `signoff/gusli_cal_compact.toml`, with the locked
+`gusli_cal_compact.limits.toml` (release 1.0's limits with the die at most 27,000 um2), and its
+views are under `build/compact/` (`doc/integration.rst`).
+
+**Status: release 2.0 passes its own sign-off at commit 01bef0b, and is not yet released.** One
+`make signoff-compact` from a fresh clone of 01bef0b (empty build folder and HOME, 8 threads, run
+C3) built it and gave SIGNOFF PASS for `gusli_cal_compact` (29 checks, record 21 of 21), with every own check passing, in 2 h 20 min at a peak of 24.0 GB (`runs/c3_signoff.txt`, record
+`runs/c3_clean_checkout.rst`). The release run on C3's build is running as this is written. The release also needs one `make signoff` from a clean
+checkout of the same commit that gives releases 1.0 and 1.1 byte for byte as R9, and that run has
+not been made.
+
+How it was laid out, in three runs:
+
+- C1, the trial to global route: the fill of the area left for cells is 50.4% at global
+  placement, global route has no overflow (21.4% usage against 19.3%), and placed slack in fast is
+  +16.5 ps (release 1.0 +8.6) and -5.4 ps with scan flops (release 1.0 -15.7)
+  (`runs/c1_compact_trial.rst`).
+- C2, the first full run on release 1.0's power grid: 27 of 28 sign-off checks passed, and the
+  static drop on VDD was 2.62%. Of three grids tried on C2's database with the sign-off command's
+  solver, M8 at half pitch gave 1.30% (`runs/c2_compact_full.rst`). The derivative's grid script is
+  release 1.0's with M8 at 10.8 um.
+- C3, the clean-checkout run above.
+
+The floorplan keeps release 1.0's structure and recovers area around the SRAMs: the pairs of a
+lane stand back to back, 1.08 um apart, and sides without pins keep a 1 um halo, which leaves
+15,967 um2 for cells. Spare groups stand on a 9 by 7 grid, every point of the standard-cell area
+within 15 um of one (worst 14.49 um); a group holds two INVx2 and one each of BUFx2, NAND2x1,
+NOR2x1, AOI22x1, OAI22x1, XOR2x1, AO22x1 (the multiplexer) and SDFHx1, with a tie cell: 693 cells,
+0.98% of the placed cells, RVT, FIRM, gates dont_touch, outputs open. The spare flops are on no
+chain and in no tree, and the scan checks leave out the prefix `spare_`. Release 1.0's flow
+scripts are unchanged; the derivative has its own floorplan, power grid, placement and spare-cell
+scripts and make include (`flow/compact/`), and runs release 1.0's scripts for every other stage.
+
+Open for release 2.0:
+
+- The clean-checkout `make signoff` of releases 1.0 and 1.1 at the release commit has not run.
+- The bench's open items of release 1.1 (below) hold for release 2.0 too, since its RTL and bench
+  are release 1.1's.
+- C3's layout is not C2's after detailed routing (the fast ECO round read +14.3 ps against
+  +14.0 ps), although only the M8 straps changed between them. The cause was not examined.
+- The smallest margins are hold in shift at FF (+2.4 ps, a scan input path), setup in fast
+  (+5.1 ps), core skew (68.9 of 80 ps) and idle power at SS (13.64% of 14%).
+- How a spare flop joins a chain and a gated leaf clock is specified, but no metal change has
+  used the spares yet.
+- CI with release 2.0's steps took 26 minutes at commit 249a38d while C2's detailed route ran
+  beside it; it has not been timed alone.
+
 ## Closed and open
 
 Closed: the specification, reference model and review tables (`doc/`), the full RTL, the bench
@@ -280,11 +339,14 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read in place.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: runs `make ci` |
-| `make ci` | Model self-checks, the bench with mutants under `signoff`, the flow through global placement with its checks, the early sign-off run and the floorplan and reset checks |
+| `make ci` | Model self-checks, the bench with mutants under `signoff`, the flow through global placement with its checks, the early sign-off run and the floorplan and reset checks, for release 2.0 its flow through global placement, floorplan check, lock and design checks and early run |
 | `make` | Synthesis to the final database `7_final.odb`, its GDS and netlist, and the hand-off views, under `build/flow/` |
 | `make eco-build` | Release 1.1: the patched sources, synthesis and the ECO stages on release 1.0's database, its GDS, netlist and views, under `build/eco/` |
 | `make signoff` | Everything from a clean checkout for both releases, each configuration's `signoff run` without `--record` beside its own checks |
 | `make signoff-record` | One `signoff run` that records its figures in `runs/signoff.csv` (`RECORD_CONFIG`, the ECO's by default) |
+| `make compact` | Release 2.0: release 1.1's synthesis laid out in the compact outline, to its GDS, netlist, views and picture, under `build/compact/` (`make VARIANT=compact TARGET` builds one stage) |
+| `make compact-trial` | Release 2.0 through placement, the clock tree and global route, with the placed reports and picture |
+| `make signoff-compact` | Release 2.0 from a clean checkout, then `signoff run signoff/gusli_cal_compact.toml` without `--record` beside its own checks; never beside `make signoff` |
 | `python3 model/generate_cases.py` | Rewrites the bench cases in `tests/cases/` from the reference model |
 
 A stage is redone when the content of its inputs changes. Runs are pinned at 8 threads.
@@ -300,8 +362,9 @@ A stage is redone when the content of its inputs changes. Runs are pinned at 8 t
 | `sim/` | Behavioural models of the three SRAM macros |
 | `constraints/` | SDC of the modes `fast`, `mon` and `shift` |
 | `flow/` | Synthesis, floorplan, power grid, placement, scan, clock tree, routing, ECO, leakage recovery, finish, views |
+| `flow/compact/` | Release 2.0: floorplan, power grid, placement and spare-cell scripts and its make include |
 | `eco/` | Release 1.1: RTL and bench patches, the functional patch and the ECO stages |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configurations of release 1.0 and 1.1, locked limits and pending items |
+| `signoff/` | Sign-off configurations of releases 1.0, 1.1 and 2.0, locked limits and pending items |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Runs table, run records and layout pictures |

@@ -174,4 +174,4 @@ lines of those sign-off runs and the summary lines of the project's checks.
 ``r9_mutant_draws.txt`` the other draws of mutants on that bench.
 ``r10_release_1_1.txt`` is the release run of release 1.1 at commit b825997. Release 2.0's runs
 are C1 onwards: ``c1_compact_trial.rst``, ``c2_compact_full.rst``, ``c3_clean_checkout.rst`` with
-``c3_signoff.txt``.
+``c3_signoff.txt``, and ``c3_release.txt``, the release run on C3's build (5 of 8 faults caught).

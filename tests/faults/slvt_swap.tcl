@@ -5,6 +5,8 @@ read_db $path
 set db [ord::get_db]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
+    # dont_touch cells (release 2.0's spare gates) keep their flavour, since odb refuses the swap.
+    if {[$inst isDoNotTouch]} continue
     set name [[$inst getMaster] getName]
     if {[regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} twin]} {
         set master [$db findMaster $twin]

@@ -8,9 +8,11 @@ set weak_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 if {$weak_cell eq "NULL"} {
     error "no BUFx2_ASAP7_75t_R in the libraries"
 }
+# FAULT_LEAF narrows the leaf names where the first leaf by name is not on the core tree.
+set pattern [expr {[info exists ::env(FAULT_LEAF)] ? $::env(FAULT_LEAF) : "clkbuf_leaf_*"}]
 set leaf NULL
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]] && [string match BUFx12f_* [[$inst getMaster] getName]]} {
+    if {[string match $pattern [$inst getName]] && [string match BUFx12f_* [[$inst getMaster] getName]]} {
         set leaf $inst
         break
     }

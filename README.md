@@ -58,7 +58,7 @@ figures that involve the SRAMs rest on their typical-only views and are estimate
 | Hand-off views read back | every view | 14 of 14 | 14 of 14 | 14 of 14 | yes |
 | ECO: cells added / removed / moved, nets rerouted | at most 80 / 15 / 0 / 190 | not an ECO | 58 / 15 / 0 / 177 | | yes |
 | Spare cells (release 2.0) | about 1% of the cells, a group within 15 um of every point | 693 cells, 0.98% of 70,383, worst 14.49 um | | | yes |
-| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 9 of 9 steps pass in 26 minutes at commit 249a38d, beside C2's detailed route | 8 of 8 steps pass in 23 minutes at 4 threads, commit 61b3dd8 (18 minutes at 055543c); the landing CI of b825997 passed in 1,131 s | | yes |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 9 of 9 steps pass in 25 minutes at commit 8f76394 beside the release run (26 at 249a38d beside C2's detailed route) | 8 of 8 steps pass in 23 minutes at 4 threads, commit 61b3dd8 (18 minutes at 055543c); the landing CI of b825997 passed in 1,131 s | | yes |
 
 Skew and insertion delay per domain and clock port of release 1.0, from `make check-clocks` on R7
 (ps; "no sinks" where that clock reaches no register of the domain in that mode). R8 differs by at
@@ -260,7 +260,13 @@ views are under `build/compact/` (`doc/integration.rst`).
 **Status: release 2.0 passes its own sign-off at commit 01bef0b, and is not yet released.** One
 `make signoff-compact` from a fresh clone of 01bef0b (empty build folder and HOME, 8 threads, run
 C3) built it and gave SIGNOFF PASS for `gusli_cal_compact` (29 checks, record 21 of 21), with every own check passing, in 2 h 20 min at a peak of 24.0 GB (`runs/c3_signoff.txt`, record
-`runs/c3_clean_checkout.rst`). The release run on C3's build is running as this is written. The release also needs one `make signoff` from a clean
+`runs/c3_clean_checkout.rst`). The release run on C3's build, `signoff run signoff/gusli_cal_compact.toml --release`, failed
+on its planted faults, 5 of 8 caught, with every other check passing (`runs/c3_release.txt`). Two
+fault builds stopped because odb refuses to swap the dont_touch spare gates to SLVT, and the weak
+clock leaf fell on the clk_cap tree, the first leaf by name in this layout, and left the core skew
+under 80 ps. The fault scripts now skip dont_touch cells and take a lane leaf of the core tree
+(on C3's database: SLVT 99.10%, core skew 81.9 ps, both failing as they should), but the release
+run has not been repeated. The release also needs one `make signoff` from a clean
 checkout of the same commit that gives releases 1.0 and 1.1 byte for byte as R9, and that run has
 not been made.
 
@@ -288,7 +294,8 @@ scripts and make include (`flow/compact/`), and runs release 1.0's scripts for e
 
 Open for release 2.0:
 
-- The clean-checkout `make signoff` of releases 1.0 and 1.1 at the release commit has not run.
+- The release run with the corrected fault scripts has not run, and neither has the clean-checkout
+  `make signoff` of releases 1.0 and 1.1 at the release commit.
 - The bench's open items of release 1.1 (below) hold for release 2.0 too, since its RTL and bench
   are release 1.1's.
 - C3's layout is not C2's after detailed routing (the fast ECO round read +14.3 ps against
@@ -297,8 +304,8 @@ Open for release 2.0:
   (+5.1 ps), core skew (68.9 of 80 ps) and idle power at SS (13.64% of 14%).
 - How a spare flop joins a chain and a gated leaf clock is specified, but no metal change has
   used the spares yet.
-- CI with release 2.0's steps took 26 minutes at commit 249a38d while C2's detailed route ran
-  beside it; it has not been timed alone.
+- CI with release 2.0's steps took 25 minutes at commit 8f76394 beside the release run, and 26 at
+  249a38d beside C2's detailed route, over the aim of about 20; it has not been timed alone.
 
 ## Closed and open
 

@@ -5,6 +5,7 @@ module capture (
   input  logic        cap_reset,          // cap_rst_n or rst_n, clk_cap domain
   input  logic        capture_window,     // clk_cap domain
   input  logic        frame_start,        // marks the sample in the input register
+  input  logic        start_written_any,  // some channel wrote the frame start
   input  logic        cap_valid,
   input  logic [15:0] cap_i,
   input  logic [15:0] cap_q,
@@ -21,6 +22,7 @@ module capture (
   output logic        write_enable,
   output logic [8:0]  write_index,
   output logic [31:0] write_data,
+  output logic        start_written,      // clk_cap domain
   output logic        write_clock_enable, // clk_cap domain
   output logic        read_clock_enable   // core domain
 );
@@ -38,10 +40,14 @@ module capture (
   logic [15:0] drop_gray;
   logic [3:0]  gap_binary;
   logic [3:0]  gap_gray;
+  logic        mark_lost;
+  logic        mark_toggle;
 
   logic        read_reset;
   logic [15:0] drop_gray_sync;
   logic [3:0]  gap_gray_sync;
+  logic        mark_toggle_sync;
+  logic        mark_toggle_seen;
   logic [15:0] drop_gray_seen;
   logic [15:0] drop_current;
   logic [15:0] drop_previous;
@@ -50,6 +56,7 @@ module capture (
   logic [3:0]  gap_seen;
   logic        drop_event;
   logic        gap_event;
+  logic        mark_event;
   logic        event_pending;
 
   logic        entry_valid;
@@ -60,6 +67,7 @@ module capture (
   logic [8:0]  index;
   logic        other_fault;
   logic        misaligned;
+  logic        start_missed;
   logic        fault_event;
   logic        take;
   logic [8:0]  take_index;
@@ -85,6 +93,12 @@ module capture (
   assign drop = sample_valid && fifo_full;
   assign write_clock_enable = capture_window || sample_valid || sample_gap;
 
+  // A frame start whose sample is missing or dropped writes no marked
+  // entry, so the core would not see it. If another channel wrote it, the
+  // capture may have begun there, and a toggle carries the loss across.
+  assign start_written = frame_start && fifo_write;
+  assign mark_lost = frame_start && (sample_gap || drop) && start_written_any;
+
   // DROP AND GAP EVENT COUNTERS
 
   // The drop count crosses as a whole 16-bit Gray count, so that the core
@@ -97,7 +111,11 @@ module capture (
       drop_gray <= 16'd0;
       gap_binary <= 4'd0;
       gap_gray <= 4'd0;
+      mark_toggle <= 1'b0;
     end else begin
+      if (mark_lost) begin
+        mark_toggle <= !mark_toggle;
+      end
       if (drop) begin
         drop_binary <= drop_next;
         drop_gray <= drop_next ^ (drop_next >> 1);
@@ -145,12 +163,12 @@ module capture (
   // EVENTS IN THE CORE
 
   sync_2ff #(
-    .WIDTH (20)
+    .WIDTH (21)
   ) event_synchronizer (
     .clk      (core_free_clk),
     .reset    (read_reset),
-    .data_in  ({drop_gray, gap_gray}),
-    .data_out ({drop_gray_sync, gap_gray_sync})
+    .data_in  ({drop_gray, gap_gray, mark_toggle}),
+    .data_out ({drop_gray_sync, gap_gray_sync, mark_toggle_sync})
   );
 
   always_comb begin
@@ -167,10 +185,12 @@ module capture (
       drop_gray_seen <= 16'd0;
       drop_delta <= 16'd0;
       gap_seen <= 4'd0;
+      mark_toggle_seen <= 1'b0;
     end else begin
       drop_gray_seen <= drop_gray_sync;
       drop_delta <= drop_current - drop_previous;
       gap_seen <= gap_current;
+      mark_toggle_seen <= mark_toggle_sync;
     end
   end
 
@@ -178,16 +198,20 @@ module capture (
   // open until it has been added.
   assign drop_event = drop_gray_sync != drop_gray_seen;
   assign gap_event = gap_current != gap_seen;
-  assign event_pending = drop_event || drop_delta != 16'd0 || gap_event;
+  assign mark_event = mark_toggle_sync != mark_toggle_seen;
+  assign event_pending = drop_event || drop_delta != 16'd0 || gap_event || mark_event;
 
   // SAMPLE WRITER
 
   // A frame start at any index but 0 shows that samples went missing, and
   // it is taken as sample 0 of the restart. Any other fault drops the entry
-  // and waits for the next frame start.
+  // and waits for the next frame start. An armed channel that lost the
+  // sample of a frame start that another channel wrote has missed the
+  // capture's first sample.
   assign other_fault = running && (gap_event || drop_event || cap_reset_core);
   assign misaligned = running && entry_valid && entry_mark && index != 9'd0;
-  assign fault_event = other_fault || misaligned;
+  assign start_missed = armed && !running && mark_event && !cap_reset_core;
+  assign fault_event = other_fault || misaligned || start_missed;
   assign take = armed && entry_valid && !cap_reset_core && !other_fault && (entry_mark || (running && !misaligned));
   assign take_index = misaligned || !running ? 9'd0 : index;
 

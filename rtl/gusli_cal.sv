@@ -130,6 +130,7 @@ module gusli_cal
   logic              frame_start;
   logic [3:0]        capture_done;
   logic [3:0]        capture_fault;
+  logic [3:0]        start_written;
   logic [3:0]        capture_fault_sticky;
   logic [3:0][15:0]  drop_count;
   logic [3:0]        lane_write;
@@ -346,6 +347,7 @@ module gusli_cal
       .cap_reset          (fifo_write_reset),
       .capture_window     (capture_window),
       .frame_start        (frame_start),
+      .start_written_any  (|start_written),
       .cap_valid          (cap_valid[channel]),
       .cap_i              (cap_i[channel]),
       .cap_q              (cap_q[channel]),
@@ -362,6 +364,7 @@ module gusli_cal
       .write_enable       (lane_write[channel]),
       .write_index        (lane_write_index[channel]),
       .write_data         (lane_write_data[channel]),
+      .start_written      (start_written[channel]),
       .write_clock_enable (write_clock_enable[channel]),
       .read_clock_enable  (read_clock_enable[channel])
     );

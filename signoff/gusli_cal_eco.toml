@@ -91,6 +91,11 @@ reason = "Gray-coded event counts from clk_cap; synthesis merges the top Gray bi
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["lane[*].capture_unit.mark_toggle"]
+reason = "single-bit toggle from clk_cap for each frame start whose sample was missing or dropped"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["frame.capture_busy", "registers.monitor_mode"]
 reason = "single-bit levels: the capture window into clk_cap and CTRL.MON into the clock control"
 

@@ -128,15 +128,15 @@ ci:
 	        if "$$@"; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
 	        echo "ci: $$name $$result in $$(($$(date +%s) - start)) s"; }; \
 	run model python3 model/test_model.py; \
-	run signoff-function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/ci/function; \
+	run signoff-function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function; \
 	eco_start=$$(date +%s); \
 	$(MAKE) --no-print-directory eco-sources > build/ci/eco_sources.log 2>&1 || cat build/ci/eco_sources.log; \
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants -j 4 --out build/ci/eco_function \
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/ci/eco_function \
 	    > build/ci/eco_function.log 2>&1 & eco_job=$$!; \
 	{ $(MAKE) --no-print-directory eco-synth && \
 	  $(COMPACT_MAKE) THREADS=4 ci-place && \
 	  $(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(COMPACT_BUILD)/3_1_global.odb CHECK_OUTLINE=compact && \
-	  signoff run $(COMPACT_CONFIG) --only lock,design -j 4 --out build/ci/compact_function && \
+	  signoff run $(COMPACT_CONFIG) --only lock,design,coverage -j 4 --out build/ci/compact_function && \
 	  signoff run $(COMPACT_CONFIG) --early $(COMPACT_BUILD)/3_1_global.odb -j 4; } \
 	    > build/ci/compact.log 2>&1 & compact_job=$$!; \
 	run flow-global $(MAKE) --no-print-directory ci-place; \
@@ -159,28 +159,11 @@ model-test:
 	python3 model/test_model.py
 
 # SIGN-OFF
-# Everything from a clean checkout to GDS and the views of release 1.0 and of the release 1.1 ECO,
-# then the sign-off command on each and the project's own checks of what it does not measure.
-# Neither run records its figures, so that the record check compares both with runs/signoff.csv.
-# A configuration is recorded only on purpose, by make signoff-record.
+# Release 2.0 from a clean checkout to GDS and views, then the sign-off command beside the project's
+# own checks (flow/compact/compact.mk). Releases 1.0 and 1.1 are built and signed off by make
+# signoff at commit baaf349, since the RTL now carries the capture change.
 ECO_CONFIG := signoff/gusli_cal_eco.toml
-ECO_CHECKS := CHECK_BUILD=$(ECO_BUILD) CHECK_OUT=build/checks_eco CHECK_RTL=$(ECO_BUILD)/rtl \
-	FLOORPLAN_DB=$(ECO_BUILD)/e2_place.odb SCAN_DB=$(ECO_BUILD)/e2_place.odb
-# Each configuration's sign-off run goes beside its own checks.
-signoff: $(BUILD)/7_final.gds views runs/routed.png eco-build
-	@mkdir -p build
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j 8 > build/signoff.txt 2>&1 & job=$$!; \
-	$(MAKE) --no-print-directory signoff-checks > build/signoff_checks.txt 2>&1 || status=1; \
-	wait $$job || status=1; \
-	cat build/signoff.txt build/signoff_checks.txt; \
-	signoff run $(ECO_CONFIG) -j 8 > build/signoff_eco.txt 2>&1 & job=$$!; \
-	( result=0; $(MAKE) --no-print-directory signoff-checks $(ECO_CHECKS) || result=1; \
-	  $(MAKE) --no-print-directory check-loss-flags || result=1; exit $$result ) \
-	    > build/signoff_checks_eco.txt 2>&1 || status=1; \
-	wait $$job || status=1; \
-	cat build/signoff_eco.txt build/signoff_checks_eco.txt; \
-	exit $$status
+signoff: signoff-compact
 
 signoff-checks:
 	@status=0; \
@@ -191,7 +174,7 @@ signoff-checks:
 	exit $$status
 
 # Records the figures of one configuration in runs/signoff.csv, to be committed with the run record.
-RECORD_CONFIG ?= $(ECO_CONFIG)
+RECORD_CONFIG ?= $(COMPACT_CONFIG)
 signoff-record:
 	signoff run $(RECORD_CONFIG) -j 8 --record
 

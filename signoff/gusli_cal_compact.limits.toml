@@ -9,9 +9,10 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAM power for the IR analysis is the kit's own SRAM model. Clocked every cycle at 900 MHz it
-# draws about 2.55 mW per macro (2.69 pJ a cycle and 0.13 mW leakage), at or above the estimates of
-# 1.5 mW per 256x32 and 2.5 mW per 256x64 or 128x64, so nothing is added to it.
+# The IR analysis takes every SRAM at no less than the specification's estimate at 900 MHz: 1.5 mW
+# per 256x32 and 2.5 mW per 256x64 or 128x64. The kit's SRAM model with the workload's activity gives
+# about 2.55 mW to a macro accessed every cycle (2.69 pJ a cycle and 0.13 mW leakage), but far less to
+# one accessed a few times a step, and such a macro must be brought up to its estimate.
 
 [[timing.clock]]
 name = ["clk_fast"]

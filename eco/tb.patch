@@ -97,7 +97,7 @@
    task automatic wait_halted(input int limit_ns);
      logic [31:0] status;
      realtime started;
-@@ -984,6 +1018,7 @@
+@@ -985,6 +1019,7 @@
      wait_core_clock(on_safe, 2000);
      read_status(status);
      check_equal("STATUS.ON_SAFE", status[StatusOnSafe], on_safe);
@@ -105,7 +105,7 @@
    endtask
  
    int mon_ack_rises = 0;
-@@ -1185,34 +1220,118 @@
+@@ -1186,34 +1221,118 @@
               moves_on_safe, moves_on_fast);
      if (moves_on_safe < 24 || moves_on_fast < 24)
        fail("too few RF output moves judged across the switches");
@@ -227,7 +227,7 @@
      finish_program(300000);
      check_case_end();
  
-@@ -1220,50 +1339,97 @@
+@@ -1221,50 +1340,97 @@
      wait_core_clock(1'b0, 3000);
      read_status(status);
      check_equal("STATUS.ON_SAFE with clk_fast back", status[StatusOnSafe], 1'b0);
@@ -339,7 +339,7 @@
    task automatic test_reset_alone();
      logic [31:0] data;
      logic [31:0] status;
-@@ -1276,6 +1442,7 @@
+@@ -1277,6 +1443,7 @@
      power_up();
      load_case(case_name("short"));
      load_case_rams();
@@ -347,7 +347,7 @@
  
      // rst_n alone in MON, in mid-capture, with APB traffic
      ctrl_base = params[1] & 32'h00FF_FF00;
-@@ -1321,8 +1488,9 @@
+@@ -1322,8 +1489,9 @@
                                first_cycles, error));
      read_status(status);
      check_equal("STATUS.HALTED after rst_n", status[StatusHalted], 1'b1);
@@ -358,7 +358,7 @@
      if (rf_nco_freq !== '0 || rf_phase_code !== '0 || rf_trim_addr !== '0 || rf_trim_data !== '0 ||
          alarm !== 1'b0)
        fail("RF words or alarm not cleared by rst_n");
-@@ -1331,6 +1499,7 @@
+@@ -1332,6 +1500,7 @@
      sequencer_quiet = 1'b0;
  
      // cap_rst_n alone in mid-capture, then apb_presetn alone in mid-traffic
@@ -366,7 +366,7 @@
      u_monitor.restart();
      start_program(params[1]);
      wait_mid_capture(60000);
-@@ -1339,6 +1508,7 @@
+@@ -1340,6 +1509,7 @@
      if (error)
        fail("STATUS read in the first cycle after cap_rst_n answered PSLVERR");
      check_equal("STATUS.FAULT after cap_rst_n in a capture", status[StatusFault], 1'b1);
@@ -374,7 +374,7 @@
      expect_register(AddrDropCount, 32'hFFFF, 32'h0, "DROP_COUNT after cap_rst_n");
  
      wait_status_bit(StatusFft, 1'b1, 60000);
-@@ -1370,6 +1540,7 @@
+@@ -1371,6 +1541,7 @@
                                first_cycles, error));
      if (mon_ack !== 1'b0)
        fail("core clock moved during apb_presetn");
@@ -382,7 +382,7 @@
      finish_program(300000);
      check_case_end();
      read_status(status);
-@@ -1377,6 +1548,8 @@
+@@ -1378,6 +1549,8 @@
      pulse_ctrl(CtrlFaultClr);
      read_status(status);
      check_equal("STATUS.FAULT after FAULT_CLR", status[StatusFault], 1'b0);
@@ -391,7 +391,7 @@
    endtask
  
    // MINIMUM RESETS
-@@ -1439,6 +1612,7 @@
+@@ -1440,6 +1613,7 @@
        expect_register(AddrRamAddr, 32'h3FF, {22'h0, ram_address_shadow},
                        $sformatf("RAM_ADDR after %s reset in cycle %0d and a write in the first cycle after it (%0d cycles, PSLVERR %0d)",
                                  reset_name, cycle, first_cycles, first_error));
@@ -399,7 +399,7 @@
        apb_read(AddrLimits + 12'(4 * word), data);
        if (!u_apb.aborted && !error && data !== new_value)
          fail($sformatf("limits write completed before a reset in cycle %0d but word reads 0x%08h",
-@@ -1467,6 +1641,51 @@
+@@ -1468,6 +1642,51 @@
      outputs_in_reset = 1'b0;
    endtask
  
@@ -451,7 +451,7 @@
    task automatic test_reset_min();
      logic [31:0] data;
      logic [31:0] status;
-@@ -1511,18 +1730,24 @@
+@@ -1512,18 +1731,24 @@
      sweep_reset_over_transfer(1'b1, 2);
      fast_run = 1'b1;
      wait_core_clock(1'b0, 3000);
@@ -477,7 +477,7 @@
      u_monitor.restart();
      start_program(params[1]);
      wait_mid_capture(60000);
-@@ -1531,6 +1756,9 @@
+@@ -1532,6 +1757,9 @@
      check_case_end();
      read_status(status);
      check_equal("STATUS.FAULT after a minimum cap_rst_n", status[StatusFault], 1'b1);
@@ -487,7 +487,7 @@
    endtask
  
    // APB ERRORS
-@@ -1751,11 +1979,30 @@
+@@ -1752,11 +1980,30 @@
  
    // FULL-SCALE TONES
    task automatic test_fullscale();
@@ -519,7 +519,7 @@
  
      core_reset(CoreResetPs);
      #300;
-@@ -1768,6 +2015,44 @@
+@@ -1769,6 +2016,44 @@
    endtask
  
    // CAPTURE FAULTS
@@ -564,7 +564,7 @@
    task automatic test_capture_fault();
      logic [31:0] status;
      logic [31:0] drops;
-@@ -1801,8 +2086,10 @@
+@@ -1802,8 +2087,10 @@
      wait_mid_capture(60000);
      stop_core_clocks(1'b0);
      stopped_edges = 0;
@@ -576,7 +576,7 @@
      repeat (stop_cycles) begin
        @(posedge clk_cap);
        stopped_edges++;
-@@ -1823,22 +2110,68 @@
+@@ -1824,22 +2111,68 @@
      check_equal("STATUS.FAULT after FAULT_CLR", status[StatusFault], 1'b0);
      expect_register(AddrDropCount, 32'hFFFF, 32'h0, "DROP_COUNT after FAULT_CLR");
  
@@ -657,7 +657,7 @@
  
      // valid low across a frame start with no capture armed
      core_reset(CoreResetPs);
-@@ -2067,6 +2400,63 @@
+@@ -2240,6 +2573,63 @@
      pulse_ctrl(CtrlHalt);
      read_status(status);
      check_equal("STATUS.HALTED after the store passes", status[StatusHalted], 1'b1);
@@ -721,7 +721,7 @@
    endtask
  
    // HALT AND MICROPROGRAM LOAD
-@@ -2138,8 +2528,8 @@
+@@ -2311,8 +2701,8 @@
      set_ram_address(RamMicroprogram, 3);
      low_half_write_outside_halt(32'h0, errors);
      errors += 2;
@@ -731,7 +731,7 @@
      expect_register(AddrRamAddr, 32'h3FF, 32'h003, "RAM_ADDR after a refused load");
      read_status(status);
      check_equal("STATUS.ERROR after a refused load", status[31:24], errors);
-@@ -2183,6 +2573,12 @@
+@@ -2356,6 +2746,12 @@
      check_equal("STATUS.HALTED after CTRL.HALT", status[StatusHalted], 1'b1);
      sequencer_quiet = 1'b1;
      #1000;

@@ -24,6 +24,9 @@ STORES_PER_STEP = 4 * model.CHANNELS
 PHASE_MARGIN = 400         # phase units above the largest error of a channel
 VERDICT_PASS = 0x600D
 VERDICT_FAIL = 0xBAD
+KEPT_SOURCES = ("TONE_PHASE", "NOISE")
+KEPT_WORDS = len(KEPT_SOURCES) * model.CHANNELS
+FIRST_FRAME_PHASE_STEP = 64         # 90 degrees on the frame of the first frame start
 
 
 @dataclass
@@ -42,6 +45,7 @@ class CaseSpec:
     failing_channel: int = None
     fault_captures: tuple = ()
     amplitudes: tuple = ()          # per step, in place of amplitude
+    first_frame_faults: bool = False  # also the first frame start lost on each channel
 
 
 CASES = (
@@ -53,7 +57,7 @@ CASES = (
     CaseSpec("fullscale_hann", "sweep", "hann", (100,), (64,), amplitude=29480.0,
              spur_dbc=-60.0, noise_lsb=1),
     CaseSpec("short", "short", "hann", (57,), (77,)),
-    CaseSpec("retry", "retry", "hann", (150,), (140,), fault_captures=(0,)),
+    CaseSpec("retry", "retry", "hann", (150,), (140,), fault_captures=(0,), first_frame_faults=True),
     CaseSpec("hold", "hold", "hann", (96, 250), (30, 170), amplitudes=(8000.0, 1500.0)),
 )
 
@@ -195,32 +199,47 @@ def short_program(spec, shifts):
            trim=TRIM_BASE, phase_max=LIMIT_BASE + 2), 12
 
 
+def kept_fields(base):
+    stores = []
+    for channel in range(model.CHANNELS):
+        for offset, source in enumerate(KEPT_SOURCES):
+            stores.append("        LOAD    SRC={source} CH={c}\n        STORE   ADR={word}\n".format(
+                source=source, c=channel, word=base + len(KEPT_SOURCES) * channel + offset))
+    return "".join(stores)
+
+
 def retry_program(spec, shifts):
     checks = "".join(channel_checks(channel, shifts) for channel in range(model.CHANNELS))
     return """{mark}
         .org    {entry}
         SET     FAIL=0
         SET     PTR=0
+        SET     LOOP=1                         ; first analysis not yet kept
         STEP    ADR={step}
         SET     TIMER={settle}
         NOP     X=TIMER_ZERO
 capture:
         CAPTURE
         NOP     X=CAPTURE_DONE
-        NOP     X=CAPTURE_FAULT B=clean
-clean:  NOP     B=check
 
-        ; a faulted capture still runs its FFT and analysis, so both are drained first
-        NOP     X=FFT_DONE
+        ; a faulted capture still runs its FFT and analysis, and the first analysis is kept
+        ; whether its capture faulted or not
         NOP     X=ANALYSIS_DONE
+        DEC     X=LOOP_ZERO B=first
+first:  NOP     B=keep
+        NOP     B=tested
+keep:
+{kept}
+tested: NOP     X=CAPTURE_FAULT B=clean
+clean:  NOP     B=check
         NOP     X=ALWAYS B=capture-1
 
-check:  NOP     X=ANALYSIS_DONE
+check:
 {checks}
         ALARM
         HALT
 """.format(mark=MARK, entry=spec.entry, step=STEP_BASE, settle=SETTLE_CYCLES,
-           checks=checks), STORES_PER_STEP
+           kept=kept_fields(STORES_PER_STEP), checks=checks), STORES_PER_STEP + KEPT_WORDS
 
 
 def hold_fields():
@@ -312,6 +331,47 @@ def spur_bin_for(tone_bin, band):
 
 
 # CASE BUILD
+def first_frame_outcomes(spec, image, limits, frames, twiddle, window, reference, result_words):
+    """Results of the program with the sample of the first capture's frame start lost on each
+    channel alone, while the frame from that frame start carries the tone a quarter turn on and
+    at half amplitude. The lost sample on every channel gives the undisturbed outcome."""
+    assert len(frames) == 1
+    tone_bin = spec.tone_bins[0]
+    phase_code = (spec.phase_codes[0] + FIRST_FRAME_PHASE_STEP) & 0xFF
+    first_frame = model.loopback_frames(tone_bin, phase_code, spec.amplitude / 2,
+                                        spur_bin_for(tone_bin, spec.band), spec.spur_dbc, spec.noise_lsb,
+                                        zlib.crc32(spec.name.encode()) + 500)
+
+    def run_lost(channels):
+        runs = {}
+        for profile, timing in sequencer.TIMING_PROFILES.items():
+            machine = sequencer.Sequencer(image, limits, frames, twiddle, window, spec.band, timing,
+                                          start_misses={0: channels}, first_frames={0: first_frame})
+            runs[profile] = machine.run(spec.entry)
+        for profile, run in runs.items():
+            if run.outcome() != runs["fast"].outcome():
+                raise SystemExit("%s: outcome with frame start lost on %s differs between the fast and %s"
+                                 " timing" % (spec.name, sorted(channels), profile))
+        return runs["fast"]
+
+    results = []
+    for channel in range(model.CHANNELS):
+        run = run_lost({channel})
+        assert run.outcome()[1:] == reference.outcome()[1:], "%s: retry after a lost frame start" % spec.name
+        assert run.results[:STORES_PER_STEP] == reference.results[:STORES_PER_STEP]
+        for other in range(model.CHANNELS):
+            first = STORES_PER_STEP + len(KEPT_SOURCES) * other
+            kept = slice(first, first + len(KEPT_SOURCES))
+            assert (run.results[kept] == reference.results[kept]) == (other == channel), \
+                "%s: kept fields of channel %d with channel %d late" % (spec.name, other, channel)
+        results.extend(run.results[:result_words])
+
+    everyone = run_lost(set(range(model.CHANNELS)))
+    assert everyone.outcome()[:5] == reference.outcome()[:5]
+    assert everyone.step_count == reference.step_count - 1
+    return first_frame, results
+
+
 def build(spec):
     seed = zlib.crc32(spec.name.encode())
     twiddle = model.twiddle_words()
@@ -354,6 +414,10 @@ def build(spec):
                                           sequencer.TIMING_PROFILES["fast"]).run(spec.entry)
         assert undisturbed.outcome()[:5] == reference.outcome()[:5], "retry result differs from undisturbed"
         assert undisturbed.step_count + len(spec.fault_captures) == reference.step_count
+    first_frame = first_frame_results = None
+    if spec.first_frame_faults:
+        first_frame, first_frame_results = first_frame_outcomes(spec, image, limits, frames, twiddle, window,
+                                                                reference, result_words)
 
     # checks against the direct measurement
     assert reference.halted
@@ -381,6 +445,8 @@ def build(spec):
         "window": window,
         "run": reference,
         "result_words": result_words,
+        "first_frame": first_frame,
+        "first_frame_results": first_frame_results,
     }
 
 
@@ -434,6 +500,13 @@ def write_case(case, root):
     write_hex(os.path.join(folder, "fft_cycles.hex"), [run.fft_cycles], 8)
     with open(os.path.join(folder, "program.asm"), "w") as handle:
         handle.write(case["source"])
+
+    if case["first_frame"] is not None:
+        samples = []
+        for channel in case["first_frame"]:
+            samples.extend(model.sample_word(real, imag) for real, imag in zip(channel.real, channel.imag))
+        write_hex(os.path.join(folder, "first_frame_samples.hex"), samples, 8)
+        write_hex(os.path.join(folder, "first_frame_results.hex"), case["first_frame_results"], 16)
 
 
 def summary(case):

@@ -11,6 +11,7 @@ CAPTURE_SYNC_CYCLES = 2          # clk_cap cycles from arm to the first sample t
 FIFO_LATENCY_CYCLES = 4          # core cycles from the last sample to capture done
 CAPTURE_RESET_CYCLES = 8         # clk_cap cycles of an injected cap_rst_n pulse
 FAULT_SAMPLE = 200               # frame count at which an injected cap_rst_n pulse starts
+MARK_LATENCY_CYCLES = 4          # core cycles from a lost frame-start sample to its capture fault
 
 SOURCE_FIELDS = ("tone_power", "tone_phase", "spur_power", "spur_bin", "noise_sum", "exponent",
                  "expected_phase", "tone_bin")
@@ -50,6 +51,8 @@ class Capture:
     analysis_done_ps: int
     faulted: bool
     fields: list
+    first_ps: int = 0
+    begins: tuple = (0, 0, 0, 0)      # frame after first_ps at which each channel began
 
 
 @dataclass
@@ -78,12 +81,18 @@ class RunResult:
 
 # ENGINE: CAPTURE, FFT AND ANALYSIS
 class Engine:
-    def __init__(self, timing, frames, twiddle, window, fault_captures=()):
+    def __init__(self, timing, frames, twiddle, window, fault_captures=(), start_misses=None,
+                 first_frames=None):
         self.timing = timing
         self.frames = frames
         self.twiddle = twiddle
         self.window = window
         self.fault_captures = set(fault_captures)
+
+        # By capture index: the channels that lose the sample of its first frame start, and the
+        # frames presented from that frame start on for one frame, in place of the step's.
+        self.start_misses = {index: frozenset(channels) for index, channels in (start_misses or {}).items()}
+        self.first_frames = dict(first_frames or {})
         self.events = []
         self.sequence = 0
         self.captures = []
@@ -110,13 +119,29 @@ class Engine:
         armed = max(time_ps, self.idle_ps())
         first = self.next_frame_start(armed + CAPTURE_SYNC_CYCLES * CAPTURE_PERIOD_PS, self.timing.frame_phase_ps)
         faulted = index in self.fault_captures
+        missed = self.start_misses.get(index, frozenset())
+        presented = [self.first_frames.get(index, self.frames[step]), self.frames[step]]
+        begins = [0] * model.CHANNELS
         if faulted:
             # The pulse restarts the frame counter, and the capture starts again with frame count 0.
+            assert not missed, "capture %d: a cap_rst_n pulse and a lost frame start" % index
             reset_start = first + FAULT_SAMPLE * CAPTURE_PERIOD_PS
             reset_end = reset_start + CAPTURE_RESET_CYCLES * CAPTURE_PERIOD_PS
             self.post(reset_start + self.cycles(3), "fault", index)
             first = reset_end + CAPTURE_SYNC_CYCLES * CAPTURE_PERIOD_PS
-        done = first + FRAME_PS + self.cycles(FIFO_LATENCY_CYCLES)
+            presented[0] = self.frames[step]
+        elif len(missed) == model.CHANNELS:
+            # A frame start that every channel misses begins no capture.
+            begins = [1] * model.CHANNELS
+        elif missed:
+            # A channel that lost the sample of the capture's first frame start (missing, or dropped
+            # by a full FIFO) has a capture fault and takes its 512 samples from the next frame start.
+            # The other channels keep the first frame.
+            self.post(first + CAPTURE_PERIOD_PS + self.cycles(MARK_LATENCY_CYCLES), "fault", index)
+            begins = [1 if channel in missed else 0 for channel in range(model.CHANNELS)]
+            faulted = True
+        done = first + (max(begins) + 1) * FRAME_PS + self.cycles(FIFO_LATENCY_CYCLES)
+        captured = [presented[begins[channel]][channel] for channel in range(model.CHANNELS)]
 
         previous_read_end = self.captures[-1].analysis_read_end_ps if self.captures else 0
         fft_start = max(done, previous_read_end) + self.cycles(model.FFT_START_CYCLES)
@@ -125,8 +150,9 @@ class Engine:
         read_end = analysis_start + self.cycles(model.ANALYSIS_READ_CYCLES * self.timing.analysis_scale)
         analysis_done = read_end + self.cycles(model.ANALYSIS_LATENCY)
 
-        fields = model.measure(self.frames[step], tone_bin, band, phase_code, self.twiddle, self.window)
-        capture = Capture(index, step, armed, done, fft_done, read_end, analysis_done, faulted, fields)
+        fields = model.measure(captured, tone_bin, band, phase_code, self.twiddle, self.window)
+        capture = Capture(index, step, armed, done, fft_done, read_end, analysis_done, faulted, fields,
+                          first, tuple(begins))
         self.captures.append(capture)
         self.post(done, "capture_done", index)
         self.post(fft_done, "fft_done", index)
@@ -155,12 +181,12 @@ class Sequencer:
     to let the tone settle."""
 
     def __init__(self, image, limits, frames, twiddle, window, band, timing,
-                 fault_captures=(), max_words=200000):
+                 fault_captures=(), start_misses=None, first_frames=None, max_words=200000):
         self.image = list(image)
         self.limits = list(limits)
         self.band = band
         self.timing = timing
-        self.engine = Engine(timing, frames, twiddle, window, fault_captures)
+        self.engine = Engine(timing, frames, twiddle, window, fault_captures, start_misses, first_frames)
         self.max_words = max_words
 
         self.results = [None] * 128

@@ -215,6 +215,41 @@ def test_order_dependence_is_detected():
     assert len(outcomes) > 1
 
 
+def test_lost_frame_start():
+    frames, _ = engine_inputs()
+    other = model.loopback_frames(40, 73, 4000, 120, -50, 2, 5)
+    window = model.window_words("hann")
+    plain = model.measure(frames[0], 40, 2, 9, TWIDDLE, window)
+    shifted = model.measure(other, 40, 2, 9, TWIDDLE, window)
+    timing = sequencer.TIMING_PROFILES["fast"]
+
+    def capture(missed):
+        engine = sequencer.Engine(timing, frames, TWIDDLE, window, start_misses={0: missed},
+                                  first_frames={0: other})
+        engine.arm(1000, 0, 40, 2, 9)
+        kinds = [event[2] for event in sorted(engine.events)]
+        return engine.captures[0], kinds
+
+    clean, kinds = capture(set())
+    assert "fault" not in kinds and clean.begins == (0, 0, 0, 0)
+    assert clean.fields == shifted
+    assert clean.done_ps - clean.first_ps < 2 * sequencer.FRAME_PS
+
+    # one channel late
+    late, kinds = capture({1})
+    assert kinds.index("fault") < kinds.index("capture_done") and late.faulted
+    assert late.begins == (0, 1, 0, 0)
+    assert late.done_ps - clean.done_ps == sequencer.FRAME_PS
+    assert late.fields[1] == plain[1]
+    assert [late.fields[channel] for channel in (0, 2, 3)] == [shifted[channel] for channel in (0, 2, 3)]
+
+    # every channel late
+    everyone, kinds = capture({0, 1, 2, 3})
+    assert "fault" not in kinds and not everyone.faulted
+    assert everyone.begins == (1, 1, 1, 1) and everyone.fields == plain
+    assert everyone.done_ps == late.done_ps
+
+
 def test_cases_generate():
     for spec in generate_cases.CASES:
         case = generate_cases.build(spec)

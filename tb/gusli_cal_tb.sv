@@ -843,8 +843,9 @@ module gusli_cal_tb;
 
   // FFT TIME
   // Two STEP words mark the FFT at rf_update, one after the sequencer finds capture done and one
-  // after it finds FFT done. The two finds lag their events equally, so the strobes lie as many
-  // core cycles apart as the FFT's start and done cycles. The count includes both of them.
+  // after it finds FFT done. A waiting word looks at its condition once a microword, so each find
+  // lags its event by 0 to 3 core cycles, and the strobes lie as many core cycles apart as the
+  // FFT's start and done cycles or four more. The count includes both of them.
   localparam int FftCycleLimit = 2650;
   localparam int TimingEntry = 224;
   localparam int TimingLimits = 248;
@@ -1915,6 +1916,178 @@ module gusli_cal_tb;
     finish_program(300000);
     check_case_end();
     expect_register(AddrDropCount, 32'hFFFF, 32'h0, "DROP_COUNT after missing samples");
+
+    // the sample of the first frame start lost on some channels
+    load_first_frame();
+    lost_first_sample(4'b0001);
+    lost_first_sample(4'b1000);
+    lost_first_sample(4'b1111);
+    dropped_first_sample(2);
+  endtask
+
+  // LOST FIRST FRAME START
+  // The frame that begins at the capture's first frame start F carries other samples than the
+  // frames around it (the tone a quarter turn on, at half amplitude), so the kept fields of each
+  // channel show whether it captured from F or from F + 512. first_frame_results.hex holds the
+  // model's results with each channel alone late, in four blocks.
+  logic [31:0] first_frame_samples [0:2047];
+  logic [31:0] step_samples [0:2047];
+  logic [63:0] first_frame_results [0:511];
+  logic [63:0] retry_results [0:127];
+  localparam int KeptBase = 16;
+  localparam int KeptFields = 2;
+
+  task automatic load_first_frame();
+    for (int index = 0; index < 2048; index++)
+      first_frame_samples[index] = 'x;
+    for (int index = 0; index < 512; index++)
+      first_frame_results[index] = 'x;
+    $readmemh({case_directory, "/first_frame_samples.hex"}, first_frame_samples);
+    $readmemh({case_directory, "/first_frame_results.hex"}, first_frame_results);
+    if ($isunknown(first_frame_samples[2047]) || $isunknown(first_frame_results[4 * params[4] - 1]))
+      fail({"case ", case_directory, ": first-frame samples or results unreadable"});
+    for (int word = 0; word < 128; word++)
+      retry_results[word] = expected_results[word];
+  endtask
+
+  // A new measurement from a core reset, armed late enough in a frame to keep the wait for F
+  // short. The program arms its capture about 50 samples after RUN.
+  task automatic arm_before_frame_start();
+    core_reset(CoreResetPs);
+    #300;
+    wait_core_clock(1'b0, 3000);
+    u_monitor.restart();
+    wait_frame(300);
+    start_program(params[1]);
+    wait_status_bit(StatusCapture, 1'b1, 60000);
+    if (frame_count < 300 || frame_count > 460)
+      fail($sformatf("capture armed outside frame counts 300 to 460 (frame count %0d)", frame_count));
+  endtask
+
+  // Called at the edge that takes frame count 511, so the swap starts with the next frame start.
+  task automatic swap_frame(input bit first);
+    for (int index = 0; index < 2048; index++) begin
+      if (first) begin
+        step_samples[index] = u_loopback.samples[index];
+        u_loopback.samples[index] = first_frame_samples[index];
+      end
+      else
+        u_loopback.samples[index] = step_samples[index];
+    end
+  endtask
+
+  // Each channel's kept fields must equal the model's for the frame it started on.
+  task automatic check_kept_frames(input logic [3:0] late, input string what);
+    logic [63:0] value;
+    int          block;
+    bit          from_late;
+    bit          from_first;
+    for (int channel = 0; channel < 4; channel++) begin
+      from_late = 1'b1;
+      from_first = 1'b1;
+      block = (channel + 1) % 4;
+      for (int field = 0; field < KeptFields; field++) begin
+        read_result(KeptBase + KeptFields * channel + field, value);
+        if (value !== first_frame_results[channel * params[4] + KeptBase + KeptFields * channel + field])
+          from_late = 1'b0;
+        if (value !== first_frame_results[block * params[4] + KeptBase + KeptFields * channel + field])
+          from_first = 1'b0;
+      end
+      if (late[channel] ? !from_late : !from_first)
+        fail($sformatf("%s: channel %0d captured %s, expected the samples from %s", what, channel,
+                       from_late ? "the samples from F + 512" : from_first ? "the samples from F" :
+                       "samples of neither frame", late[channel] ? "F + 512" : "F"));
+    end
+  endtask
+
+  task automatic check_late_capture(input logic [3:0] late, input string what);
+    logic [31:0] status;
+    bit          fault;
+    int          block;
+    fault = late != 4'b0000 && late != 4'b1111;
+    wait_frame(40);
+    read_status(status);
+    check_equal({"STATUS.FAULT 40 samples after F, ", what}, status[StatusFault], fault);
+    check_equal({"STATUS.CAPTURE_BUSY 40 samples after F, ", what}, status[StatusCapture], 1'b1);
+    wait_frame(511);
+    swap_frame(1'b0);
+    wait_frame(100);
+    read_status(status);
+    check_equal({"STATUS.CAPTURE_BUSY 100 samples after F + 512, ", what}, status[StatusCapture], 1'b1);
+    wait_frame(511);
+    wait_frame(100);
+    read_status(status);
+    check_equal({"STATUS.CAPTURE_BUSY 100 samples after F + 1024, ", what}, status[StatusCapture], 1'b0);
+    check_equal({"STATUS.FAULT after the capture, ", what}, status[StatusFault], fault);
+
+    // A faulted capture is repeated by the X = 3 test, which shows in STEP_COUNT.
+    finish_program(300000);
+    if (fault) begin
+      for (int channel = 0; channel < 4; channel++)
+        if (late[channel])
+          block = channel;
+      for (int word = 0; word < 128; word++)
+        expected_results[word] = word < params[4] ? first_frame_results[block * params[4] + word] : '0;
+      check_case_end();
+    end
+    else begin
+      check_case_end(1'b0);
+      expect_register(AddrStepCount, 32'hFFFF, 32'h1, {"STEP_COUNT, ", what});
+    end
+    for (int word = 0; word < 128; word++)
+      expected_results[word] = retry_results[word];
+    check_kept_frames(late, what);
+    read_status(status);
+    check_equal({"STATUS.FAULT at the end, ", what}, status[StatusFault], fault);
+    $display("%s: checked at %0d ns", what, $time);
+  endtask
+
+  task automatic lost_first_sample(input logic [3:0] channels);
+    string what;
+    what = $sformatf("cap_valid 4'b%b at F", ~channels);
+    arm_before_frame_start();
+    wait_frame(511);
+    swap_frame(1'b1);
+    valid_hold = channels;
+    @(posedge clk_cap);
+    valid_hold = 4'b0000;
+    check_late_capture(channels, what);
+    expect_register(AddrDropCount, 32'hFFFF, 32'h0, {"DROP_COUNT, ", what});
+  endtask
+
+  // With the core clock stopped, the FIFO of one channel fills and drops the sample of F. The
+  // other channels hold valid low for the 32 samples up to frame count 510, so their FIFOs take
+  // only the last sample before F, F and one more before the clock runs again. 32 missing samples
+  // bring each 4-bit Gray gap count back to the value that the core last saw, so no gap event
+  // reaches a channel that has just started on F.
+  task automatic dropped_first_sample(input int channel);
+    logic [31:0] drops;
+    logic [3:0]  others;
+    string       what;
+    int          stopped_edges;
+    what = $sformatf("the sample at F dropped by a full FIFO on channel %0d", channel);
+    others = ~(4'b0001 << channel);
+    arm_before_frame_start();
+    wait_frame(478);
+    valid_hold = others;
+    stop_core_clocks(1'b0);
+    stopped_edges = 0;
+    do begin
+      @(posedge clk_cap);
+      stopped_edges++;
+      if (frame_count == 510)
+        valid_hold = 4'b0000;
+      if (frame_count == 511)
+        swap_frame(1'b1);
+    end while (frame_count != 1);
+    #1;
+    start_core_clocks();
+    check_late_capture(4'b0001 << channel, what);
+    apb_read(AddrDropCount, drops);
+    $display("DROP_COUNT %0d after %0d clk_cap cycles without a core clock", drops[15:0], stopped_edges);
+    if (drops[15:0] < stopped_edges - 12 || drops[15:0] > stopped_edges + 4)
+      fail($sformatf("DROP_COUNT %0d, %s after %0d clk_cap cycles without a core clock",
+                     drops[15:0], what, stopped_edges));
   endtask
 
   // FAILING MEASUREMENT

@@ -2,21 +2,43 @@
         .org    0
         SET     FAIL=0
         SET     PTR=0
+        SET     LOOP=1                         ; first analysis not yet kept
         STEP    ADR=128
         SET     TIMER=100
         NOP     X=TIMER_ZERO
 capture:
         CAPTURE
         NOP     X=CAPTURE_DONE
-        NOP     X=CAPTURE_FAULT B=clean
-clean:  NOP     B=check
 
-        ; a faulted capture still runs its FFT and analysis, so both are drained first
-        NOP     X=FFT_DONE
+        ; a faulted capture still runs its FFT and analysis, and the first analysis is kept
+        ; whether its capture faulted or not
         NOP     X=ANALYSIS_DONE
+        DEC     X=LOOP_ZERO B=first
+first:  NOP     B=keep
+        NOP     B=tested
+keep:
+        LOAD    SRC=TONE_PHASE CH=0
+        STORE   ADR=16
+        LOAD    SRC=NOISE CH=0
+        STORE   ADR=17
+        LOAD    SRC=TONE_PHASE CH=1
+        STORE   ADR=18
+        LOAD    SRC=NOISE CH=1
+        STORE   ADR=19
+        LOAD    SRC=TONE_PHASE CH=2
+        STORE   ADR=20
+        LOAD    SRC=NOISE CH=2
+        STORE   ADR=21
+        LOAD    SRC=TONE_PHASE CH=3
+        STORE   ADR=22
+        LOAD    SRC=NOISE CH=3
+        STORE   ADR=23
+
+tested: NOP     X=CAPTURE_FAULT B=clean
+clean:  NOP     B=check
         NOP     X=ALWAYS B=capture-1
 
-check:  NOP     X=ANALYSIS_DONE
+check:
 
         ; channel 0
         LOAD    SRC=TONE_POWER CH=0

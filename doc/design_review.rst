@@ -116,7 +116,8 @@ A later reading of the plan found six more cases.
      - The tone phase depends on the sample at which a capture happens to start, which nothing
        controls, and the channels can start on different samples.
      - An ungated modulo-512 frame counter on clk_cap marks the frame start in the FIFOs. Every
-       capture starts at a frame start, and all channels start on one sample.
+       capture starts at a frame start. A channel that misses the capture's first frame start has a
+       capture fault and restarts at the next one.
      - Fixed in the design. Tests ``workload`` and ``capture_fault`` pass.
    * - Reset with clk_fast stopped
      - rst_n cannot clear the clk_fast side while clk_fast is stopped. A stale clk_safe loss

@@ -116,7 +116,7 @@ two-flop synchronizer, a Gray-coded FIFO or a toggle handshake.
      - Independent safety-monitor PLL
      - 2.5 ns (400 MHz)
      - 75 ps
-     - Must run during and after ``rst_n``, since the core runs on it after reset.
+     - Must run during ``rst_n``, since the core runs on it through reset.
    * - ``clk_cap``
      - Rx front end, forwarded with the samples
      - 6.25 ns (160 MHz)
@@ -136,6 +136,9 @@ two-flop synchronizer, a Gray-coded FIFO or a toggle handshake.
 Hold uncertainty is 8 ps on every clock. The jitter of each source must stay within these
 uncertainties. A ``scan_clk`` stopped high at power-up, with a random gate latch, can hold the core
 clock high, which is why it must not rest high.
+
+``clk_fast`` and ``clk_safe`` may both stop outside a reset. The core clock then stops, and APB
+accesses time out.
 
 Resets
 ------
@@ -166,8 +169,9 @@ capture FIFOs and the APB handshake. ``clk_safe`` must therefore run during ever
 interface):
 
 - An APB access ends with PSLVERR while the core is in reset.
-- An access set up in the two ``pclk`` cycles after ``apb_presetn`` rises ends with PSLVERR, and
-  the next one completes normally.
+- An access whose setup phase is sampled at the first or second rising edge of ``pclk`` after
+  ``apb_presetn`` rises ends with PSLVERR, and one set up at the third edge or later completes
+  normally.
 - The frame counter reads 0 at the third rising edge of ``clk_cap`` at which ``cap_rst_n`` is
   sampled high.
 

@@ -89,7 +89,7 @@ where a clock is named.
      - out
      - 1
      - core
-     - One core cycle high when the two words above change.
+     - One core cycle high for each STEP.
    * - ``rf_trim_addr[7:0]``
      - out
      - 8
@@ -164,8 +164,12 @@ A strobe is high for one core cycle, which is one ``clk_fast`` period (1.11 ns) 
 ``clk_safe`` period (2.5 ns) in MON. If a clock switch starts while a strobe is high, the core
 clock pauses for the break-before-make gap, and the strobe stays high until the next core edge.
 Such a strobe is wider than either period but never wider than 15 ns, which the testbench checks
-on every strobe. The RF control must therefore take each strobe by its rising edge, synchronized
-into its own clock, and must not rely on its width.
+on every strobe. If the core clock stops under a strobe, the strobe ends at the first core edge on
+the clock that takes over, at most 45 ns after the last edge of the stopped clock. The loss report,
+the mask and the opening of the other gate take up to 18 cycles of the monitoring clock, which is
+45 ns for a loss of ``clk_fast`` and 20 ns for a loss of ``clk_safe``. The RF control must
+therefore take each strobe by its rising edge, synchronized into its own clock, and must not rely
+on its width.
 
 Capture interface
 -----------------
@@ -176,18 +180,33 @@ The front end is expected to deliver a sample in every cycle.
 A frame counter counts ``clk_cap`` cycles modulo 512. It is never gated and is cleared only by
 ``cap_rst_n``. The sample presented in the cycle in which the counter reads 0 is the frame start.
 After ``cap_rst_n`` is released, the counter reads 0 in the third rising edge of ``clk_cap`` at
-which ``cap_rst_n`` is sampled high, and counts up by one at each rising edge after that. A
-capture takes 512 consecutive samples of every channel starting at a frame start, so the first
-captured sample of every channel is taken in the same ``clk_cap`` cycle. Sample m of the capture
-(m = 0 to 511) is the sample of frame count m.
+which ``cap_rst_n`` is sampled high, and the sample taken at that edge is the frame start. The
+counter counts up by one at each rising edge after that. A capture takes 512 consecutive samples
+of every channel starting at a frame start. Sample m of the capture (m = 0 to 511) is the sample
+of frame count m.
 
-A capture starts at the first frame start that enters the capture FIFO after the capture was
-armed in the core. Samples before it are discarded. A channel whose sample is missing (valid
-low) in a cycle of the capture has a capture fault. So does a FIFO that is full when a sample
-arrives, and a ``cap_rst_n`` that is asserted during the capture. A sample lost to a full FIFO
-is counted in DROP_COUNT. After a fault the capture of that channel restarts from sample 0 at
-the next frame start, so a captured sample never moves to another index. The capture is done
-when every channel holds 512 samples.
+A capture begins at the first frame start after the arm at which at least one channel's sample
+enters its capture FIFO. Samples before it are discarded. A frame start taken less than three
+``clk_cap`` cycles after the end of the CAPTURE microword (four core cycles before the
+``rf_update`` of a STEP that follows it) may be skipped, and the capture then begins at the next
+one. The FIFOs take samples only from the arm to the end of the capture, so only samples lost in
+that time count in DROP_COUNT.
+
+A channel whose sample at that first frame start is missing (valid low) or lost to a full FIFO
+has a capture fault, and its capture restarts from sample 0 at the next frame start, so its
+samples come from the frame after the other channels'. A frame start that every channel misses
+begins no capture, and the capture begins at the next frame start with no fault. Later in the
+capture, a channel also has a capture fault when its sample is missing in a cycle of the capture
+or its FIFO is full when a sample arrives. A sample lost to a full FIFO is counted in DROP_COUNT.
+After a fault the capture of that channel restarts from sample 0 at the next frame start, so a
+captured sample never moves to another index. A channel that holds 512 samples takes no more, and
+has no fault, while another channel restarts. The capture is done when every channel holds 512
+samples.
+
+``cap_rst_n`` asserted during the capture more than three ``clk_cap`` cycles after the edge of
+``clk_cap`` that takes the capture's first frame start sets the capture fault. Asserted before
+that edge it sets none, and in between the fault is free. In each case every channel that does not
+yet hold 512 samples then starts at the first frame start after the reset.
 
 RF control interface
 --------------------
@@ -206,7 +225,8 @@ APB interface
 The slave follows APB3. Every access waits (``apb_pready`` low) while its request crosses to
 the core and back. The address is a byte address, and ``apb_paddr[1:0]`` is ignored. Every
 register is 32 bits wide. An access that ends with ``apb_pslverr`` high has no side effect,
-except for the time-out described below.
+except for the time-out described below and an access cut by ``rst_n``, whose write may have
+taken effect.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -234,22 +254,28 @@ except for the time-out described below.
      - CTRL
      - RW
      - 0
-     - [0] RUN (write 1: leave HALT at ENTRY, reads 0), [1] HALT (write 1: enter HALT, reads 0),
-       [2] MON (1: run the core on clk_safe), [3] START (write 1: raise the start request,
-       reads the pending request), [4] ALARM_CLR (write 1: clear the alarm, reads 0),
-       [5] FAULT_CLR (write 1: clear FAULT and DROP_COUNT, reads 0), [6] LOSS_CLR (write 1:
-       clear FAST_LOSS_SEEN and SAFE_LOSS_SEEN, reads 0, added in release 1.1), [15:8] ENTRY
-       (microprogram entry address), [23:16] BAND (half width of the tone exclusion band in bins)
+     - [0] RUN (write 1: leave HALT at the ENTRY written with it, reads 0), [1] HALT (write 1:
+       enter HALT, reads 0), [2] MON (1: run the core on clk_safe), [3] START (write 1: raise the
+       start request, reads the pending request), [4] ALARM_CLR (write 1: clear the alarm,
+       reads 0), [5] FAULT_CLR (write 1: clear FAULT and DROP_COUNT, reads 0), [6] LOSS_CLR
+       (write 1: clear FAST_LOSS_SEEN and SAFE_LOSS_SEEN, reads 0, added in release 1.1), [15:8]
+       ENTRY (microprogram entry address), [23:16] BAND (half width of the tone exclusion band in
+       bins). Other bits read 0, and writes to them are ignored.
    * - 0x004
      - STATUS
      - RO
      - 
-     - [0] HALTED, [1] ON_SAFE (core on clk_safe, as mon_ack), [2] FAST_LOST, [3] SAFE_LOST,
-       [4] CAPTURE_BUSY, [5] FFT_BUSY, [6] ANALYSIS_BUSY, [7] ALARM, [8] FAULT (sticky capture
-       fault), [9] FAIL (compare failed flag), [10] START (pending start request),
-       [11] FAST_LOSS_SEEN (latched loss of clk_fast, added in release 1.1), [12] SAFE_LOSS_SEEN
-       (latched loss of clk_safe, added in release 1.1), [23:16] micro-PC, [31:24] ERROR count of
-       refused microprogram and coefficient accesses (saturating)
+     - [0] HALTED, [1] ON_SAFE (the core runs on clk_safe, and unlike mon_ack it reads 0 once
+       the core has left a stopped clk_safe), [2] FAST_LOST, [3] SAFE_LOST, [4] CAPTURE_BUSY
+       (from the arm until every channel holds 512 samples), [5] FFT_BUSY (an FFT waits to run or
+       runs, from the end of its capture to its last write-back), [6] ANALYSIS_BUSY (the analysis
+       reads the FFT results, and it completes up to 17 core cycles after the bit falls, as
+       STEP_COUNT shows), [7] ALARM, [8] FAULT (sticky capture fault), [9] FAIL (compare failed
+       flag), [10] START (pending start request), [11] FAST_LOSS_SEEN (latched loss of clk_fast,
+       added in release 1.1), [12] SAFE_LOSS_SEEN (latched loss of clk_safe, added in release
+       1.1), [23:16] micro-PC, [31:24] ERROR count of refused microprogram and coefficient
+       accesses (saturating). Bits [4] to [6] all read 0 for one core cycle between an FFT's last
+       write-back and the first read of its analysis.
    * - 0x008
      - FFT_CYCLES
      - RO
@@ -288,14 +314,16 @@ except for the time-out described below.
      - RW
      - 
      - Write: high half of a microprogram word, then written with the low half last written.
-       Read: the high half of the word last read through RAM_DATA_LO.
+       Read: the high half of the word last read through RAM_DATA_LO, 0 after a twiddle or
+       window read.
 
-Other offsets in 0x000 to 0x03F answer PSLVERR. A microprogram word is written by a write of
-RAM_DATA_LO followed by a write of RAM_DATA_HI. The RAM_DATA_LO write of a microprogram word only
-loads a holding register and is always accepted. The RAM_DATA_HI write is the RAM access, and a
-RAM_DATA_HI write to the twiddle or window RAM does nothing. With RAM select 3 the RAM_ADDR write is
-accepted and every RAM_DATA_LO or RAM_DATA_HI access is refused. RAM_ADDR[7:0] counts up by one
-after each write that writes a RAM word and after each read of RAM_DATA_LO.
+Other offsets in 0x000 to 0x03F answer PSLVERR. A write to a read-only register is ignored and
+completes without PSLVERR. A microprogram word is written by a write of RAM_DATA_LO followed by a
+write of RAM_DATA_HI. The RAM_DATA_LO write of a microprogram word only loads a holding register
+and is always accepted. The RAM_DATA_HI write is the RAM access, and a RAM_DATA_HI write to the
+twiddle or window RAM does nothing. With RAM select 3 the RAM_ADDR write is accepted and every
+RAM_DATA_LO or RAM_DATA_HI access is refused. RAM_ADDR[7:0] counts up by one after each write that
+writes a RAM word and after each read of RAM_DATA_LO.
 
 FAST_LOST and SAFE_LOST show the present state of the monitors and are not sticky, so a stop of
 clk_fast between two STATUS reads can leave FAST_LOST low at both. FAST_LOSS_SEEN and
@@ -309,14 +337,15 @@ in the same core cycle as the clear, leaves its bit set. ``rst_n`` clears both b
 ``apb_presetn`` and ``cap_rst_n`` do not. The clk_fast monitor sees clk_fast divided by 8 and
 reports a loss after 8 clk_safe cycles (20 ns) without an edge of that copy, which spans the gap
 in clk_fast and three more of its periods. So a gap of up to 14 ns between two rising edges of
-clk_fast is never a loss, one of 20 ns or more always is, and one in between may be, depending on
+clk_fast is never a loss, one of 22 ns or more always is, and one in between may be, depending on
 the phases of the two clocks. A gap that is not a loss sets nothing. The bits follow the
 monitors through a two-flop synchronizer in the core, so a bit reads set a few core cycles after
 its monitor reports the loss.
 
 The microprogram RAM answers only while the sequencer is in HALT, and the twiddle and window RAMs
-only while no FFT runs or waits to run. An access that is refused ends with PSLVERR, writes
-nothing, does not move RAM_ADDR and counts in STATUS.ERROR.
+only while no FFT runs or waits to run (an FFT waits to run from the end of its capture). An
+access that is refused ends with PSLVERR, writes nothing, does not move RAM_ADDR and counts in
+STATUS.ERROR.
 
 Results RAM reads
 ~~~~~~~~~~~~~~~~~
@@ -348,9 +377,9 @@ normally.
 
 While the core is in reset, every access ends with PSLVERR and has no side effect. While
 ``apb_presetn`` is low the slave holds ``apb_pready`` high and ``apb_pslverr`` low and takes no
-action on the bus. An access whose setup phase falls in the two ``pclk`` cycles after the release,
-while the synchronized reset still holds, ends in its first access cycle with PSLVERR and has no
-side effect. The first access set up after that completes normally.
+action on the bus. An access whose setup phase is sampled at the first or second rising edge of
+``pclk`` after ``apb_presetn`` rises ends in its first access cycle with PSLVERR and has no side
+effect. One set up at the third edge or later completes normally.
 
 Resets
 ------
@@ -369,7 +398,8 @@ it clears by two flops.
        select request (clk_safe selected), clock monitors. Not the RAM contents.
      - 16 cycles of clk_safe (40 ns)
    * - ``cap_rst_n``
-     - Frame counter, capture FIFO write sides. Sets the capture fault of a running capture.
+     - Frame counter, capture FIFO write sides. Sets the capture fault of a running capture, as
+       given under Capture interface.
      - 8 cycles of clk_cap (50 ns)
    * - ``apb_presetn``
      - APB slave and its handshake to the core. A pending core access completes in the core
@@ -381,8 +411,8 @@ A reset of one domain alone leaves the other domains running:
 - ``rst_n`` alone: the core is cleared as above. The capture FIFOs are emptied from both sides.
   APB accesses end with PSLVERR until the core has left reset.
 - ``cap_rst_n`` alone: the FIFOs are emptied and the frame counter restarts. A capture in
-  progress gets a capture fault and restarts at the next frame start after the reset. Samples
-  offered during the reset are ignored and not counted.
+  progress restarts at the next frame start after the reset, with a capture fault as given under
+  Capture interface. Samples offered during the reset are ignored and not counted.
 - ``apb_presetn`` alone: the APB slave is idle and takes no access until its synchronized reset
   ends, as described under the APB interface. The core is not affected.
 
@@ -404,7 +434,8 @@ seen running and neither ``mon_req`` nor CTRL.MON is set, and back to ``clk_safe
 set or ``clk_fast`` stops. A switch stops the core clock for a few cycles of each clock (break
 before make). A source is taken as stopped when the other clock sees no edge of it for 8 cycles
 of its own. If ``clk_safe`` stops while the core runs on it and ``clk_fast`` is running, the core
-moves to ``clk_fast``.
+moves to ``clk_fast``. A loss of ``clk_fast`` during a capture can drop samples. They count in
+DROP_COUNT, and the capture faults and restarts at the next frame start.
 
 ``mon_ack`` is high while the core runs on ``clk_safe``. It is a single flop on ``clk_safe`` that
 follows the enable of the ``clk_safe`` gate of the core mux one ``clk_safe`` cycle later, so it
@@ -471,9 +502,9 @@ address B.
      - Read limits word L. Drive rf_nco_freq = L[23:0], rf_phase_code = L[31:24], pulse rf_update.
    * - 3
      - CAPTURE
-     - Wait until no capture or FFT runs or waits, then arm a capture of all four channels. The
-       tone bin (rf_nco_freq[23:15]), the phase code and CTRL.BAND are latched for this capture.
-       Clears the capture-fault condition.
+     - Holds the sequencer until no capture or FFT runs or waits, then arms a capture of all
+       four channels. The tone bin (rf_nco_freq[23:15]), the phase code and CTRL.BAND are
+       latched for this capture. Clears the capture-fault condition.
    * - 4
      - LOAD
      - ACC = operand
@@ -586,16 +617,18 @@ on 16 bits. CH does not apply to sources 6 and 7.
 A microword whose next address is its own address and whose selected condition is 0 is the
 waiting state: the sequencer holds it in the microword register and does not read the
 microprogram RAM until the condition is 1. Its operation runs once, when the word is entered;
-while it is held only the condition is looked at again. The next address is taken from the
-condition as it stood before the operation of the same microword. A condition that is cleared
-when found (1, 2, 4, 5) is cleared by every microword that selects it and finds it set, waiting
-or not. Events are not counted: two events before one find merge into one, and an event in the
-same cycle as a find leaves the flag set. CAPTURE clears the capture-fault condition only. A
-capture that had a fault completes after its restart and sets capture done, and its FFT and
-analysis run as usual. A microword with X = 0 and B equal to its own address never ends.
+while it is held only the condition is looked at again, once a microword. The next address is
+taken from the condition as it stood before the operation of the same microword. A condition
+that is cleared when found (1, 2, 4, 5) is cleared by every microword that selects it and finds
+it set, waiting or not. Events are not counted: two events before one find merge into one, and
+an event in the same cycle as a find leaves the flag set. CAPTURE clears the capture-fault
+condition only. A capture that had a fault completes after its restart and sets capture done,
+and its FFT and analysis run as usual. A microword with X = 0 and B equal to its own address
+never ends. It is a waiting state whose operation runs once.
 
 In HALT the sequencer fetches nothing, holds a no-op and drives no strobe. CTRL.RUN leaves HALT
 at CTRL.ENTRY. CTRL.HALT, a HALT operation or ``rst_n`` enters HALT. CTRL.RUN outside HALT and
 CTRL.HALT in HALT are ignored.
 
-A microword takes a fixed number of core cycles, at most four.
+A microword takes four core cycles. CAPTURE takes five, and holds the sequencer longer while it
+waits.

@@ -235,10 +235,10 @@ Each of clk_fast and clk_safe is watched by a monitor on the other. A source is 
 monitor sees no edge of it for 8 cycles of the monitoring clock. FAST_LOST and SAFE_LOST in STATUS
 show the two flags. The loss of the source in use is handled by these rules:
 
-- The lost source's gate enable is forced low first. Its mask is applied two monitor cycles
+- The lost source's gate enable is forced low first. Its mask is applied three monitor cycles
   later, and the switch then completes without that source's handshake. The delay keeps the mask
-  from cutting a pulse of a clock that is still running, because two monitor cycles (2.2 ns for
-  clk_fast watching clk_safe, 5 ns for clk_safe watching clk_fast) are longer than the high phase
+  from cutting a pulse of a clock that is still running, because three monitor cycles (3.3 ns for
+  clk_fast watching clk_safe, 7.5 ns for clk_safe watching clk_fast) are longer than the high phase
   of the watched clock (1.25 ns and 0.56 ns), after which its gate output stays low.
 - The mask is released only after the lost clock has toggled with its enable low. The gate then
   holds a low output, whatever level the clock stopped at, so the release cannot pass a partial
@@ -891,11 +891,12 @@ A change on coincident edges of the two clocks leaves the next stop unjudged.
 
 The FFT time is measured at the ports in ``workload``. After the sweep the testbench runs a
 short program that captures once and issues a STEP right after it finds capture done and another
-right after it finds FFT done. The two finds lag the FFT's start and done cycles equally, so the
-FFT time as defined under FFT is the number of core cycles between the two ``rf_update`` strobes
-plus one. The run fails above 2,650 and prints ``FIGURE fft_cycles N``. It also prints FFT_CYCLES
-as ``FIGURE fft_register_cycles N``. The equal lag was confirmed once on the RTL with a probe on
-the start and done of ``fft_control``, which gave the same 2,633 cycles.
+right after it finds FFT done. A held waiting microword looks at its condition once a microword,
+so each find lags its event by 0 to 3 core cycles, and both finds fall on the same four-cycle grid.
+The number of core cycles between the two ``rf_update`` strobes plus one is therefore the FFT time
+as defined under FFT (2,633) or four cycles more (2,637), depending on the phase of the first find.
+The run fails above 2,650 and prints ``FIGURE fft_cycles N``. It also prints FFT_CYCLES (2,630) as
+``FIGURE fft_register_cycles N``.
 
 The idle clock gates need a white-box check, because a gate that stays open changes no port.
 The main testbench works from the ports alone. ``tb/gusli_cal_probes.sv`` adds a probe to the kit

@@ -320,8 +320,9 @@ Noticed and left alone:
   skew and insertion targets (specification, Clock tree as laid out).
 - The scan shift simulation has no delays, so it proves connections, lengths, inversions and
   output gating but not shift timing, which the shift mode's timing run covers.
-- A strobe that straddles a clock switch is wider than one core cycle, at most 15 ns, and the RF
-  control must take it by its edge (interface, RF control).
+- A strobe that straddles a clock switch is wider than one core cycle, at most 15 ns, or up to
+  45 ns after the last edge of a clock that stops under it, and the RF control must take it by its
+  edge (interface, Ports).
 - Two mutants are caught only by the white-box probe bench, which counts the root gates' edges in
   the idle window. A release counts the main bench alone, which catches 96.7% and 95.0%.
 

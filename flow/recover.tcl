@@ -93,8 +93,18 @@ proc failing_cells {path_delay limit cells} {
     foreach end $ends {
         set on_path {}
         set loads {}
+        set clock_loads {}
         foreach pin [[$end path] pins] {
-            if {[$pin is_top_level_port]} continue
+            if {[$pin is_top_level_port]} {
+                # An input port's delay follows the load on its driving cell.
+                set bterm [$::block findBTerm [get_full_name $pin]]
+                if {[$pin is_driver] && $bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                    foreach load [[$bterm getNet] getITerms] {
+                        lappend loads [[$load getInst] getName]
+                    }
+                }
+                continue
+            }
             set inst [sta::sta_to_db_inst [$pin instance]]
             lappend on_path [$inst getName]
             if {[$pin is_driver]} {
@@ -102,6 +112,7 @@ proc failing_cells {path_delay limit cells} {
                     lappend loads [[$load getInst] getName]
                 }
             }
+            set clock_loads [concat $clock_loads [clock_net_loads [$pin instance]]]
         }
         set path_found 0
         foreach name $on_path {
@@ -114,11 +125,40 @@ proc failing_cells {path_delay limit cells} {
             foreach name $loads {
                 if {[dict exists $cells $name]} {
                     dict set found $name 1
+                    set path_found 1
+                }
+            }
+        }
+
+        # A swapped register changes the load of its leaf clock net, and so the clock arrival at
+        # the registers of a path that holds no swap.
+        if {!$path_found} {
+            foreach name $clock_loads {
+                if {[dict exists $cells $name]} {
+                    dict set found $name 1
                 }
             }
         }
     }
     return [list [llength $ends] [dict keys $found]]
+}
+
+# Names of the cells on the clock net of a register.
+proc clock_net_loads {sta_inst} {
+    set names {}
+    set pins [$sta_inst pin_iterator]
+    while {[$pins has_next]} {
+        set pin [$pins next]
+        if {![get_property $pin is_register_clock]} continue
+        set iterm [[sta::sta_to_db_inst $sta_inst] findITerm [$pin port_name]]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            lappend names [[$load getInst] getName]
+        }
+    }
+    $pins finish
+    return $names
 }
 
 # Names of the swapped cells that drive a net with a slew or capacitance violation.
@@ -157,7 +197,7 @@ proc overloaded_cells {cells} {
 # Takes back the listed swaps that overload a net, and then those on failing setup and hold
 # paths, until none is left. Returns the names taken back, and stops the step if a failing path
 # holds no listed swap.
-proc take_back {cells} {
+proc take_back {cells {whole_round 0}} {
     upvar $cells listed
     set names {}
     while {[llength [set found [overloaded_cells $listed]]]} {
@@ -173,7 +213,15 @@ proc take_back {cells} {
             lassign [failing_cells $path_delay $limit $listed] paths found
             if {!$paths} break
             if {![llength $found]} {
-                error "recover: $paths $path_delay paths below $limit ps in $::mode hold no swapped cell"
+                report_checks -path_delay $path_delay -slack_max [expr {$limit - 0.01}] -group_path_count 3 \
+                    -format full_clock_expanded -fields {capacitance slew input_pins nets fanout}
+                if {!$whole_round || ![dict size $listed]} {
+                    error "recover: $paths $path_delay paths below $limit ps in $::mode hold no swapped cell"
+                }
+
+                # The round led to a path that holds none of its swaps, so all of them go back.
+                puts "recover: $paths $path_delay paths below $limit ps hold no swapped cell, the round is taken back"
+                set found [dict keys $listed]
             }
             foreach name $found {
                 lassign [dict get $listed $name] inst master
@@ -265,7 +313,7 @@ if {$mode eq "fast"} {
             dict set round [$inst getName] [list $inst [$master getName]]
             $inst swapMaster $target
         }
-        set back [take_back round]
+        set back [take_back round 1]
         foreach name $back {
             dict set refused [list $name $flavour] 1
         }

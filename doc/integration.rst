@@ -287,6 +287,13 @@ route over the block on M8 and M9 between the straps only where its own grid all
 
 The block's static IR drop is at most 2.5% of each rail (17.5 mV), measured from its M9 supply
 pins. The drop of the chip grid up to those pins is outside that figure and must be budgeted by
-the chip, since the two drops add. The SRAM power in the drop analysis is the kit's own SRAM
-model, about 2.55 mW per macro clocked every cycle at 900 MHz, at or above the specification's
-estimates of 1.5 mW per 256x32 and 2.5 mW per 256x64 or 128x64.
+the chip, since the two drops add.
+
+The drop analysis takes each SRAM's power from the kit's SRAM model with the workload's activity.
+That gives about 2.55 mW to each of the 18 FFT bank, twiddle and window macros, which are accessed
+every cycle, above the specification's estimates of 1.5 mW per 256x32 and 2.5 mW per 256x64 or
+128x64. The microprogram and results RAMs come to about 0.26 mW from the model, and the sign-off
+analysis adds their whole 2.5 mW estimate to it. The limits RAM shares its master with the busy
+macros and stays at 0.26 mW there, so the project's own drop check repeats the analysis with every
+SRAM at no less than its estimate. On release 2.0 (run C4) the sign-off analysis gives 1.50% on
+VDD and 1.25% on VSS, and the own check 1.54% and 1.31%.

@@ -87,13 +87,27 @@ check-power: scripts/idle_power scripts/power_harness.sv scripts/power_report.tc
 	    scripts/cell_models.py scripts/netlist_ports.py $(POWER_DB) $(wildcard tb/*.sv) $(SDC)
 	THREADS=$(CHECK_THREADS) scripts/idle_power --db $(POWER_DB) --build $(CHECK_OUT)/idle_power
 
+# STATIC DROP WITH THE SRAM ESTIMATES
+# The power of each instance is the sign-off run's, from build/signoff/NAME after a full run or from
+# the --out folder of an --only run (IR_REPORT). The configuration follows the build folder.
+IR_NAME ?= $(patsubst $(notdir $(CHECK_BUILD))=%,%,$(filter $(notdir $(CHECK_BUILD))=%,\
+	flow=gusli_cal eco=gusli_cal_eco compact=gusli_cal_compact))
+IR_CONFIG ?= signoff/$(IR_NAME).toml
+IR_REPORT ?= build/signoff/$(IR_NAME)
+IR_DB ?= $(CHECK_BUILD)/7_final.odb
+.PHONY: check-ir-estimate
+check-ir-estimate: scripts/ir_estimate.tcl scripts/ir_sources.py $(IR_DB) $(IR_CONFIG) $(IR_REPORT)/power/instances.tsv
+	CHECK_DB=$(IR_DB) IR_POWER=$(IR_REPORT)/power/instances.tsv IR_CONFIG=$(IR_CONFIG) \
+	    IR_WORK=$(CHECK_OUT)/ir_estimate THREADS=$(CHECK_THREADS) $(CHECK_OPENROAD) scripts/ir_estimate.tcl
+
 # SELF-TEST ON DAMAGED COPIES
 # The scan database and the final netlist are used where they exist, and are not built for it.
 check-selftest: scripts/selftest.sh $(RESET_INPUTS) $(SCAN_INPUTS) scripts/check_floorplan.tcl \
 	    scripts/clock_report.tcl scripts/parasitics.tcl scripts/vt_share.tcl scripts/idle_power \
 	    scripts/power_report.tcl $(BUILD)/1_synth.v $(FLOORPLAN_DB)
 	THREADS=$(CHECK_THREADS) NETLIST=$(BUILD)/1_synth.v DATABASE=$(FLOORPLAN_DB) SCAN_DB=$(SCAN_DB) \
-	    SCAN_NETLIST=$(SCAN_NETLIST) scripts/selftest.sh
+	    SCAN_NETLIST=$(SCAN_NETLIST) IR_DB=$(IR_DB) IR_POWER=$(IR_REPORT)/power/instances.tsv \
+	    IR_CONFIG=$(IR_CONFIG) scripts/selftest.sh
 
 # HAND-OFF VIEWS READ BACK
 # Each view is read once by the tools, with the kit's LEF and Liberty and the SRAM views.
@@ -107,3 +121,4 @@ check-views: scripts/read_views.tcl flow/setup.tcl $(VIEW_FILES)
 	    $(CHECK_OPENROAD) scripts/read_views.tcl
 check-selftest: scripts/read_views.tcl tests/faults/short_scan_chain.py
 check-selftest: scripts/check_spares.tcl tests/faults/spare_cells.tcl
+check-selftest: scripts/ir_estimate.tcl scripts/ir_sources.py

@@ -7,6 +7,9 @@ DATABASE=${DATABASE:-build/flow/3_1_global.odb}
 SCAN_DB=${SCAN_DB:-build/flow/3_scan.odb}
 SCAN_NETLIST=${SCAN_NETLIST:-build/flow/7_final.v}
 SPARE_DB=${SPARE_DB:-build/compact/7_final.odb}
+IR_DB=${IR_DB:-build/compact/7_final.odb}
+IR_POWER=${IR_POWER:-build/signoff/gusli_cal_compact/power/instances.tsv}
+IR_CONFIG=${IR_CONFIG:-signoff/gusli_cal_compact.toml}
 WORK=${WORK:-build/checks/selftest}
 OPENROAD="openroad -no_init -no_splash -exit"
 export THREADS=${THREADS:-4}
@@ -205,6 +208,21 @@ expect_failure power_breakdown_corner "no corner FF for the breakdown" \
     env CHECK_DB="$DATABASE" POWER_SAIF="$WORK/foreign.saif" POWER_SCOPE=power_harness/bench/dut/core \
     POWER_BREAKDOWN=FF $OPENROAD scripts/power_report.tcl
 expect_failure power_missing "database .* not found" scripts/idle_power --db "$WORK/missing.odb" --build "$WORK/idle_power"
+
+# STATIC DROP
+# A copy of the sign-off power report in which every instance draws four times its power.
+if [ -f "$IR_DB" ] && [ -f "$IR_POWER" ]; then
+    awk -F '\t' -v OFS='\t' 'NR == 1 { for (i = 1; i <= NF; i++) if ($i == "total_w") column = i }
+        NR > 1 && column { $column *= 4 } { print }' "$IR_POWER" > "$WORK/instances_x4.tsv"
+    expect_failure ir_estimate_drop "static drop .* is above 2.5%" \
+        env CHECK_DB="$IR_DB" IR_POWER="$WORK/instances_x4.tsv" IR_CONFIG="$IR_CONFIG" IR_WORK="$WORK/ir_estimate" \
+        $OPENROAD scripts/ir_estimate.tcl
+else
+    echo "selftest: FAIL the drop check needs $IR_DB and $IR_POWER"
+    failures=$((failures + 1))
+fi
+expect_failure ir_estimate_missing "power report .* not found" \
+    env CHECK_DB="$DATABASE" IR_POWER="$WORK/missing.tsv" IR_WORK="$WORK/ir_estimate" $OPENROAD scripts/ir_estimate.tcl
 
 # VIEW READBACK
 # The views beside the final netlist are copied by link, and the fast SS model is cut short.

@@ -58,6 +58,9 @@ reason = "scan flops, chains and the scan output gates are inserted by the flow 
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+# The microprogram and results RAMs are accessed a few times a step, so IR adds their whole 2.5 mW estimate
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeram7_128x64 = 2.5
 # Feed points along each M9 supply pin at the strap pitch, as printed by
 # scripts/power_sources.tcl from the power grid database.
 sources.VDD = [["M9", 6.280, 11.871], ["M9", 6.280, 33.471], ["M9", 6.280, 55.071], ["M9", 6.280, 76.671], ["M9", 6.280, 98.271], ["M9", 6.280, 119.871], ["M9", 6.280, 141.471], ["M9", 27.880, 11.871], ["M9", 27.880, 33.471], ["M9", 27.880, 55.071], ["M9", 27.880, 76.671], ["M9", 27.880, 98.271], ["M9", 27.880, 119.871], ["M9", 27.880, 141.471], ["M9", 49.480, 11.871], ["M9", 49.480, 33.471], ["M9", 49.480, 55.071], ["M9", 49.480, 76.671], ["M9", 49.480, 98.271], ["M9", 49.480, 119.871], ["M9", 49.480, 141.471], ["M9", 71.080, 11.871], ["M9", 71.080, 33.471], ["M9", 71.080, 55.071], ["M9", 71.080, 76.671], ["M9", 71.080, 98.271], ["M9", 71.080, 119.871], ["M9", 71.080, 141.471], ["M9", 92.680, 11.871], ["M9", 92.680, 33.471], ["M9", 92.680, 55.071], ["M9", 92.680, 76.671], ["M9", 92.680, 98.271], ["M9", 92.680, 119.871], ["M9", 92.680, 141.471], ["M9", 114.280, 11.871], ["M9", 114.280, 33.471], ["M9", 114.280, 55.071], ["M9", 114.280, 76.671], ["M9", 114.280, 98.271], ["M9", 114.280, 119.871], ["M9", 114.280, 141.471], ["M9", 135.880, 11.871], ["M9", 135.880, 33.471], ["M9", 135.880, 55.071], ["M9", 135.880, 76.671], ["M9", 135.880, 98.271], ["M9", 135.880, 119.871], ["M9", 135.880, 141.471], ["M9", 157.480, 11.871], ["M9", 157.480, 33.471], ["M9", 157.480, 55.071], ["M9", 157.480, 76.671], ["M9", 157.480, 98.271], ["M9", 157.480, 119.871], ["M9", 157.480, 141.471], ["M9", 179.080, 11.871], ["M9", 179.080, 33.471], ["M9", 179.080, 55.071], ["M9", 179.080, 76.671], ["M9", 179.080, 98.271], ["M9", 179.080, 119.871], ["M9", 179.080, 141.471]]

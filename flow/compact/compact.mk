@@ -69,7 +69,8 @@ compact-place:
 
 # SIGN-OFF OF RELEASE 2.0
 # Everything from a clean checkout to the derivative's GDS and views, then the sign-off command
-# beside the project's own checks. Run it on its own, never beside make signoff at full thread
+# beside the project's own checks. The drop check with the SRAM estimates reads the sign-off run's
+# power report, so it follows the run. Run it on its own, never beside make signoff at full thread
 # counts: two detailed routes need about 40 of the 48 GB.
 COMPACT_CONFIG := signoff/gusli_cal_compact.toml
 COMPACT_CHECKS := CHECK_BUILD=$(COMPACT_BUILD) CHECK_OUT=build/checks_compact CHECK_RTL=$(ECO_BUILD)/rtl \
@@ -85,6 +86,7 @@ signoff-compact: eco-sources
 	  $(MAKE) --no-print-directory check-loss-flags || result=1; exit $$result ) \
 	    > build/signoff_checks_compact.txt 2>&1 || status=1; \
 	wait $$job || status=1; \
+	$(MAKE) --no-print-directory check-ir-estimate $(COMPACT_CHECKS) >> build/signoff_checks_compact.txt 2>&1 || status=1; \
 	cat build/signoff_compact.txt build/signoff_checks_compact.txt; \
 	exit $$status
 

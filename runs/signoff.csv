@@ -24,19 +24,19 @@ gusli_cal_compact,bench_fft_cycles,2633
 gusli_cal_compact,bench_fft_register_cycles,2630
 gusli_cal_compact,bench_idle_end_ns,94805
 gusli_cal_compact,bench_idle_start_ns,73805
-gusli_cal_compact,cell_area_um2,9392.14
-gusli_cal_compact,core_area_um2,26163.1
-gusli_cal_compact,die_area_um2,26872.6
-gusli_cal_compact,excepted_endpoints,1442
+gusli_cal_compact,cell_area_um2,9395.13
+gusli_cal_compact,core_area_um2,26228.3
+gusli_cal_compact,die_area_um2,26938.6
+gusli_cal_compact,excepted_endpoints,1462
 gusli_cal_compact,exceptions,34
-gusli_cal_compact,hold_slack_ns,0.002614
+gusli_cal_compact,hold_slack_ns,0.010264
 gusli_cal_compact,max_delays_ns,10.133
 gusli_cal_compact,period_ns,1.111
-gusli_cal_compact,power_mw,63.5411
-gusli_cal_compact,setup_slack_ns,0.004825
-gusli_cal_compact,synth_cells,62187
-gusli_cal_compact,timed_endpoints,51114
-gusli_cal_compact,wire_length_um,361062
+gusli_cal_compact,power_mw,68.5468
+gusli_cal_compact,setup_slack_ns,0.012135
+gusli_cal_compact,synth_cells,62377
+gusli_cal_compact,timed_endpoints,51210
+gusli_cal_compact,wire_length_um,365497
 gusli_cal_eco,bench_busy_end_ns,61396
 gusli_cal_eco,bench_busy_start_ns,48244
 gusli_cal_eco,bench_fft_cycles,2633

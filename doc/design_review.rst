@@ -279,7 +279,7 @@ flow and run-time cases worked through it. Four findings stand.
        1.0's density of 0.62 does not fit, and the floorplan check's band of 50 to 56% fails the
        derivative.
      - high
-     - Banks back to back and 1 um halos on sides without pins (15,967 um2 left for cells), the
+     - Banks back to back and 1 um halos on sides without pins (16,031 um2 left for cells), the
        fill derived in the specification and held by the floorplan check with the compact
        outline, a density of 0.70, and a trial to global route before detailed routing.
      - The floorplan check in CI (``compact-global``), run record C1

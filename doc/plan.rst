@@ -997,18 +997,18 @@ Outline
 
    * - Quantity
      - Value
-   * - Synthesized cells and SRAMs (release 1.1's synthesis)
-     - 7,992.5 + 7,734.7 = 15,727.2 um2
+   * - Synthesized cells and SRAMs (the patched RTL's synthesis)
+     - 8,009.7 + 7,734.7 = 15,744.4 um2
    * - Core area at 60%
-     - 15,727.2 / 0.60 = 26,212 um2
-   * - Width, sqrt(26,212 x 1.3), snapped down to sites
-     - 184.59 um, 3,418 sites of 0.054 um = 184.572 um
+     - 15,744.4 / 0.60 = 26,241 um2
+   * - Width, sqrt(26,241 x 1.3), snapped down to sites
+     - 184.70 um, 3,420 sites of 0.054 um = 184.680 um
    * - Height, width / 1.3, snapped down to rows
-     - 141.98 um, 525 rows of 0.27 um = 141.750 um
+     - 142.06 um, 526 rows of 0.27 um = 142.020 um
    * - Die, with 1.08 um on each side
-     - 186.732 x 143.910 um = 26,872.6 um2, 11.6% less than release 1.0's 30,389 um2
+     - 186.840 x 144.180 um = 26,938.6 um2, 11.4% less than release 1.0's 30,389 um2
    * - Starting utilization
-     - 60.1%
+     - 60.0%
 
 Floorplan
 ~~~~~~~~~
@@ -1026,9 +1026,9 @@ side and 4 um between the two pairs of a lane, the SRAMs and their halos would t
   Sides without pins keep 1 um, and the back of a pair half its gap. The tap step cuts the rows
   2 um to each side of an SRAM and 1 um above and below it.
 - A lane is 4 x 8.36 + 2 x 12 + 1.08 = 58.52 um wide. The row is the capture margin of 10 um, two
-  lanes, two lane gaps and the 16.72 um sequencer column, so each lane gap is 20.41 um.
-- The bank rows take 84 um of the height and leave a centre band of 57.7 um. The 42 um twiddle
-  and window SRAMs stand in its middle with 7.85 um above and below them, of which 5.85 um are
+  lanes, two lane gaps and the 16.72 um sequencer column, so each lane gap is 20.46 um.
+- The bank rows take 84 um of the height and leave a centre band of 58.0 um. The 42 um twiddle
+  and window SRAMs stand in its middle with 8.01 um above and below them, of which 6.01 um are
   rows once both halos are out.
 
 .. list-table:: Area left for cells (row area less the halos on rows)
@@ -1039,21 +1039,21 @@ side and 4 um between the two pairs of a lane, the SRAMs and their halos would t
      - Release 2.0
    * - Core
      - 29,634 um2
-     - 26,163 um2
+     - 26,228 um2
    * - Area left for cells
      - 17,933 um2
-     - 15,967 um2
+     - 16,031 um2
    * - Synthesized cells, fill at global placement
      - 44.9%
-     - 50.4%
+     - 50.2%
    * - Cells after scan and spares, fill
      - 48.5%
-     - 55.1% (trial, 70 groups)
+     - 54.8% (63 groups)
 
 Release 1.0 grew by 15.7% from global placement to the routed database (8,049 to 9,310 um2 of
 cells), almost all of it scan flops, clock tree and hold buffers. At that growth release 2.0's
-routed cells fill about 58% of the area left for them, plus about 0.4 points of spare cells. C3's
-routed cells (9,392 um2 with the spares) fill 58.8%. The
+routed cells fill about 58% of the area left for them, plus about 0.4 points of spare cells. C4's
+routed cells (9,395 um2 with the spares) fill 58.6%. The
 floorplan check holds the fill to at most 53% before repair and 62% at the placed and scan
 stages, and the utilization to 60 +/- 3 points before repair and at most 68% after.
 
@@ -1075,9 +1075,9 @@ keeps between pins.
 Power grid
 ~~~~~~~~~~
 
-The same power is drawn from 11.6% less area, through the same 63 M9 feed points per rail (nine
-M9 pins, seven points each along 143.9 um). Static drop in a strapped grid scales with the current
-per unit area, so release 1.0's grid would drop about 2.03% x 30,389 / 26,873 = 2.30% on VDD. The
+The same power is drawn from 11.4% less area, through the same 63 M9 feed points per rail (nine
+M9 pins, seven points each along 144.2 um). Static drop in a strapped grid scales with the current
+per unit area, so release 1.0's grid would drop about 2.03% x 30,389 / 26,939 = 2.29% on VDD. The
 first routed run of the derivative (C2), on release 1.0's grid, dropped 2.62% on VDD, above the
 2.5% limit, and 1.9% to 2.6% along the whole south bank row against 0.9% to 1.8% in the north.
 
@@ -1100,7 +1100,9 @@ Between two M8 straps the current runs along the 0.544 um M7 straps, up to 10.8 
 1.0's grid. Halving the M8 pitch halves that run and doubles the M7 to M8 vias. M8 carries no
 signals, so no signal track is lost, and the M9 pins and feed points stay as they are. The
 derivative's grid (``flow/compact/pdn.tcl``) is release 1.0's with M8 at 10.8 um. Built from
-the floorplan on with it, the clean-checkout run C3 drops 1.30% on VDD and 1.02% on VSS.
+the floorplan on with it, the clean-checkout run C3 dropped 1.30% on VDD and 1.02% on VSS. C4, with
+the capture change and the microprogram and results RAMs at their estimates, drops 1.50% and
+1.25%.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1109,8 +1111,8 @@ Spare cells are placed in a stage of their own (``flow/compact/spares.tcl``) aft
 and before the clock tree, so that the scan stage never sees them and the tree builder is free to
 build around them.
 
-- Groups stand on a square grid of 9 by 7 over the core, 20.51 x 20.25 um, so every point of a
-  grid cell is within 14.41 um of its centre. A centre that falls on an SRAM moves to the nearest
+- Groups stand on a square grid of 9 by 7 over the core, 20.52 x 20.29 um, so every point of a
+  grid cell is within 14.43 um of its centre. A centre that falls on an SRAM moves to the nearest
   point of the standard-cell area, and any point still farther than 14.6 um from every group gets
   a group of its own. The check holds every point of the standard-cell area to 15 um from a
   group's centre, which leaves legalization 0.4 um.

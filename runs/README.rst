@@ -162,6 +162,15 @@ parasitics and the sign-off command's own timing.
      - 0
      - 0
      - 70,383 cells, 9,392.1 um2, 66.1%
+   * - C4
+     - 33d3aef
+     - release 2.0 with the capture change, working checkout, resumed at leakage recovery: sign-off 28 pass and record fails (design changed), recorded, every own check
+     - +12.1
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 70,400 cells, 9,395.1 um2, 66.0%
 
 Records: ``p1_first_placement.rst``, ``r1_first_route.rst``, ``r2_second_route.rst``,
 ``r3_third_route.rst``, ``r4_fourth_route.rst``, ``r4_ir_corrected_limits.rst``,
@@ -175,3 +184,5 @@ lines of those sign-off runs and the summary lines of the project's checks.
 ``r10_release_1_1.txt`` is the release run of release 1.1 at commit b825997. Release 2.0's runs
 are C1 onwards: ``c1_compact_trial.rst``, ``c2_compact_full.rst``, ``c3_clean_checkout.rst`` with
 ``c3_signoff.txt``, and ``c3_release.txt``, the release run on C3's build (5 of 8 faults caught).
+``c4_capture_change.rst`` is release 2.0 with the capture change, and ``c4_release.txt`` its
+release run.

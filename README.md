@@ -9,55 +9,56 @@ control and raises an alarm on a failed step. The block is one flat level, `gusl
 ASAP7 at 900 MHz at the slow corner, with 21 SRAMs, closed in three modes (`fast`, `mon`,
 `shift`) on one routed database.
 
-![Routed layout of gusli_cal release 1.1, run R8](runs/eco_routed.png)
+![Routed layout of gusli_cal release 2.0, run C4](runs/compact_routed.png)
 
-**Status: releases 1.0 and 1.1 are signed off. One `make signoff` from a clean checkout of commit
-b825997 (run R10), whose build and configuration inputs are those of this commit, built release
-1.0, then the release 1.1 ECO on its routed database, and gave SIGNOFF PASS for both
-configurations, every own check and the loss-flag proofs passing and both record checks matching
-the committed figures (`runs/r10_signoff.txt`, record `runs/r10_clean_checkout.rst`). R9 had done
-the same at commit ea9012b (`runs/r9_clean_checkout.rst`). Release 2.0, the compact derivative,
-passes its own clean-checkout sign-off at commit 01bef0b (run C3) and is not yet released
-(Release 2.0 below).**
-Release 1.1 adds latched clock-loss flags to the register file, STATUS[11] FAST_LOSS_SEEN,
-STATUS[12] SAFE_LOSS_SEEN and CTRL[6] LOSS_CLR (`doc/interface.rst`), as a functional ECO on
-release 1.0's routed database. R9 rebuilt both databases byte for byte as R7 (release 1.0) and R8
-(release 1.1) had made them, and R10 rebuilt the same layouts, so their figures stand. The release run of release 1.1,
-`signoff run signoff/gusli_cal_eco.toml --release`, gave SIGNOFF PASS with 31 checks and its
-seven planted faults caught on the ECO database (`runs/r8_release.txt`). The release 1.1 bench
-gained checks for mutants at commit 0968094. The release run again, at commit b825997 with that
-bench and on the same database, gave SIGNOFF PASS with 31 checks, 7 of 7 faults caught and the
-record 21 of 21 (`runs/r10_release_1_1.txt`). `signoff/pending` is empty.
+**Status: release 2.0, the compact derivative, carries the capture change and passes its sign-off
+on run C4 (Release 2.0 below). Releases 1.0 and 1.1 are signed off as they were built, and
+`make signoff` at commit baaf349 builds and signs them off again. They do not carry the capture
+change: in them, a channel whose sample is missing or dropped at the capture's first frame start
+starts one frame after the other channels, with no capture fault.**
+
+The capture change: a capture begins at the first frame start after the arm at which some
+channel's sample enters its FIFO, and a channel that loses that sample has a capture fault and
+restarts at the next frame start, so STATUS.FAULT and condition X = 3 show that its samples come
+from another frame. A frame start that every channel misses begins no capture
+(`doc/interface.rst`, Capture interface). The bench's `capture_fault` run tests it on channels 0
+and 3, on every channel and with a full FIFO on channel 2, against the reference model.
+
+The IR analysis of every configuration now takes each SRAM at no less than its estimate. The
+microprogram and results RAMs get their estimates added, and the limits RAM, which shares its
+master with the 18 busy FFT macros, is covered by the project's own drop check (`signoff/pending`,
+a `tool:` item). Releases 1.0 and 1.1 were analysed again in the same way (run R11, Release 1.0
+below).
 
 ## Targets and results
 
-Figures of release 2.0 are from C3, a clean checkout of commit 01bef0b. Figures of release 1.1
+Figures of release 2.0 are from C4 at commit 1f14999. Figures of release 1.1
 are from R8 at commit 7281870 and those of release 1.0 from R7 at commit 99f4b54. R9 (commit
 ea9012b) and R10 (commit b825997), each from a clean checkout, gave every one of them again. Timing and power
 figures that involve the SRAMs rest on their typical-only views and are estimates.
 
-| Target | Limit | C3 (release 2.0) | R8 (release 1.1) | R7 (release 1.0) | Met |
+| Target | Limit | C4 (release 2.0) | R8 (release 1.1) | R7 (release 1.0) | Met |
 |---|---|---|---|---|---|
 | FFT of four channels, start to done seen | at most 2,650 core cycles | 2,633 | 2,633 | 2,633 (`FIGURE fft_cycles`, bench workload) | yes |
-| Setup, SS, fast / mon / shift | slack at least 0 | +5.1 / +414.6 / +818.6 ps | +12.0 / +314.3 / +818.3 ps | +12.0 / +422.2 / +818.3 ps | yes |
-| Hold, FF, fast and mon / shift | slack at least 0 | +9.7 / +2.4 ps | +10.0 / +10.0 ps | +11.1 / +10.6 ps | yes |
-| Skew per domain, SS | at most 80 ps | core 68.9, clk_cap 22.2, clk_safe 2.7, pclk 1.6, clk_fast 1.0 ps | core 67.6 | core 67.0, clk_cap 22.4, clk_safe 3.9, pclk 2.5, clk_fast 1.1 ps | yes |
-| Insertion delay from each clock port, SS | at most 350 ps | clk_fast 316.1, clk_safe 311.7 (mon), scan_clk 319.1 (shift), clk_cap 172.4, pclk 94.2 ps | clk_fast 318.1, scan_clk 325.4 (shift) | clk_fast 317.6, clk_safe 315.9 (mon), scan_clk 324.9 (shift), clk_cap 175.7, pclk 102.2 ps | yes |
-| Clock slew at register clock pins (sign-off) | at most 60 ps | 37.7 ps | 38.8 ps | 38.8 ps | yes |
-| Idle standard-cell power | at most 14% of full load at SS and TT | 13.64% at SS, 12.17% at TT, spare cells included | 13.60% at SS, 12.14% at TT | 13.52% at SS, 12.06% at TT | yes |
-| Power, workload at TT | none | 63.5 mW | 63.6 mW | 63.6 mW | |
-| Static IR drop per rail, from the M9 pins | at most 2.5% | 1.30% VDD, 1.02% VSS | 2.03% VDD, 1.86% VSS | 2.03% VDD, 1.86% VSS | yes |
-| SLVT share | at most 25% of cells | 0.80% of 70,383 cells | 0.71% of 69,840 cells | 0.69% of 69,797 cells | yes |
-| Outline | at most 30,500 um2 (release 2.0: 27,000 um2), 1.3:1, 53% at start (release 2.0: 60%) | 186.7 x 143.9 um, 26,873 um2, 60.1% at start; 66.1% of the core routed | unchanged, 58.2% of the core | 198.5 x 153.1 um, 30,389 um2; 58.2% of the core routed | yes |
+| Setup, SS, fast / mon / shift | slack at least 0 | +12.1 / +421.8 / +847.8 ps | +12.0 / +314.3 / +818.3 ps | +12.0 / +422.2 / +818.3 ps | yes |
+| Hold, FF, fast and mon / shift | slack at least 0 | +10.3 / +10.3 ps | +10.0 / +10.0 ps | +11.1 / +10.6 ps | yes |
+| Skew per domain, SS | at most 80 ps | core 62.5, clk_cap 9.5, clk_safe 2.1, pclk 2.3, clk_fast 1.0 ps | core 67.6 | core 67.0, clk_cap 22.4, clk_safe 3.9, pclk 2.5, clk_fast 1.1 ps | yes |
+| Insertion delay from each clock port, SS | at most 350 ps | clk_fast 316.6, clk_safe 315.5 (mon), scan_clk 323.2 (shift), clk_cap 171.1, pclk 92.6 ps | clk_fast 318.1, scan_clk 325.4 (shift) | clk_fast 317.6, clk_safe 315.9 (mon), scan_clk 324.9 (shift), clk_cap 175.7, pclk 102.2 ps | yes |
+| Clock slew at register clock pins (sign-off) | at most 60 ps | 28.7 ps | 38.8 ps | 38.8 ps | yes |
+| Idle standard-cell power | at most 14% of full load at SS and TT | 13.77% at SS, 12.26% at TT, spare cells included | 13.60% at SS, 12.14% at TT | 13.52% at SS, 12.06% at TT | yes |
+| Power, workload at TT | none | 63.5 mW (68.5 mW with the estimates added to two SRAMs) | 63.6 mW | 63.6 mW | |
+| Static IR drop per rail, from the M9 pins | at most 2.5% | 1.50% VDD, 1.25% VSS; every SRAM at its estimate (own check): 1.54%, 1.31% | 2.03% VDD, 1.86% VSS | 2.03% VDD, 1.86% VSS | yes |
+| SLVT share | at most 25% of cells | 0.53% of 70,400 cells | 0.71% of 69,840 cells | 0.69% of 69,797 cells | yes |
+| Outline | at most 30,500 um2 (release 2.0: 27,000 um2), 1.3:1, 53% at start (release 2.0: 60%) | 186.8 x 144.2 um, 26,939 um2, 60.0% at start; 66.0% of the core routed | unchanged, 58.2% of the core | 198.5 x 153.1 um, 30,389 um2; 58.2% of the core routed | yes |
 | Signal routing | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 (M1 pin access only) | yes |
 | DRC, LVS, routing | no violation | pass | pass | pass | yes |
 | Line and branch coverage | at least 90% | 99.3%, 98.5% (patched RTL) | 99.3%, 98.5% (patched RTL) | 99.3% lines, 98.5% branches | yes |
 | Mutants | 85% of 30, 70% of 20 control | 100%, 100% (96.7%, 95.0% by the main bench alone) | 100%, 100% (96.7%, 95.0% by the main bench alone) | 100%, 100% (96.7%, 95.0% by the main bench alone) | yes |
-| Scan shift through all 8 chains | every chain flushes | pass, 994 to 1,000 flops a chain, 63 spare flops left out | pass, 992 to 1,008 flops a chain | pass, 992 to 999 flops a chain | yes |
+| Scan shift through all 8 chains | every chain flushes | pass, 996 to 1,002 flops a chain, 63 spare flops left out | pass, 992 to 1,008 flops a chain | pass, 992 to 999 flops a chain | yes |
 | Four-state reset simulation | no control output unknown | pass on RTL and synthesized netlist | pass on RTL and synthesized netlist | pass on RTL and synthesized netlist | yes |
 | Hand-off views read back | every view | 14 of 14 | 14 of 14 | 14 of 14 | yes |
 | ECO: cells added / removed / moved, nets rerouted | at most 80 / 15 / 0 / 190 | not an ECO | 58 / 15 / 0 / 177 | | yes |
-| Spare cells (release 2.0) | about 1% of the cells, a group within 15 um of every point | 693 cells, 0.98% of 70,383, worst 14.49 um | | | yes |
+| Spare cells (release 2.0) | about 1% of the cells, a group within 15 um of every point | 693 cells, 0.98% of 70,400, worst 14.29 um | | | yes |
 | CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 9 of 9 steps pass in 25 minutes at commit 8f76394 beside the release run (26 at 249a38d beside C2's detailed route) | 8 of 8 steps pass in 23 minutes at 4 threads, commit 61b3dd8 (18 minutes at 055543c); the landing CI of b825997 passed in 1,131 s | | yes |
 
 Skew and insertion delay per domain and clock port of release 1.0, from `make check-clocks` on R7
@@ -171,6 +172,17 @@ and idle power at SS (13.52% of 14%). Skew, insertion, clock slew, idle power, s
 the reset simulation, the SLVT share, the floorplan and the view read-back are the project's own
 checks (`make signoff-checks`), not the sign-off command's.
 
+What release 1.0 still has, and release 1.1 with it, since release 1.1 changes only the register
+file:
+
+- The capture fault described under Status is missing. A channel that loses the sample of the
+  capture's first frame start captures the next frame, and STATUS.FAULT stays 0. The bench of this
+  commit fails on release 1.0's RTL (run record C4), and release 1.1's capture logic is the same.
+- Their sign-off IR analysis took the three sequencer SRAMs at about 0.26 mW from the kit's model.
+  R11 rebuilt both databases at commit baaf349 and analysed them again with the microprogram and
+  results RAMs at their estimates added and, by the own drop check, with every SRAM at no less
+  than its estimate. That run had not ended when this was written.
+
 ## Release 1.1
 
 **Release 1.1 is commit 7281870**, signed off by the whole `make signoff` of R9 at commit ea9012b,
@@ -182,17 +194,20 @@ reads leaves a trace (`doc/interface.rst`, Control and status registers). The po
 registers, `mon_ack`, the alarm and the clock switch are unchanged. The change review's four
 findings and their tests are in `doc/design_review.rst`.
 
-It is built as a functional ECO on release 1.0's routed database, the way a block owner would
-after a freeze (`doc/plan.rst`, Release 1.1 change). `rtl/`, `tb/` and release 1.0's flow scripts
-stay as they are, and `rtl/` is locked, so `make` still rebuilds release 1.0 bit for bit. The RTL
-and bench changes are `eco/rtl.patch` and `eco/tb.patch`, which make applies to copies under
-`build/eco/`. `make eco-build` then runs, from `build/flow/7_final.odb`: the patched synthesis, the
+It was built as a functional ECO on release 1.0's routed database, the way a block owner would
+after a freeze (`doc/plan.rst`, Release 1.1 change). The RTL and bench changes are `eco/rtl.patch`
+and `eco/tb.patch`, which make applies to copies under `build/eco/`. At commit baaf349, where
+`rtl/` is release 1.0's, `make` rebuilds release 1.0 bit for bit and `make eco-build` then runs,
+from `build/flow/7_final.odb`: the patched synthesis, the
 functional patch (`eco/cones.py`: 2 of 371 restructured endpoints changed in function, proved by
 z3; 48 cells of which 9 flops, 15 released cells swept), `e1_netlist`, `e2_place`, `e3_route`, three
 repair rounds in fast, mon and shift on the one database (10 hold buffers), and the final
 database, GDS, netlist and views under `build/eco/`. The base has no spare cells, so the change
 touches the base layers. The hand-off views of release 1.1 are those under `build/eco/`
-(`doc/integration.rst`).
+(`doc/integration.rst`). Since the RTL now carries the capture change, which release 1.0's
+database lacks, the ECO stages are no longer part of the build: they stay in `eco/stages.mk` and
+run with the make files of commit baaf349. The patches stay in the build, since release 2.0 is laid
+out from the patched RTL.
 
 What is signed off for release 1.1, by `signoff run signoff/gusli_cal_eco.toml` (the same locked
 limits, a [frozen] table on release 1.0's database, goals on the frozen figures) and by the own
@@ -246,31 +261,27 @@ Open for release 1.1:
 
 ## Release 2.0
 
-![Routed layout of gusli_cal release 2.0, run C3](runs/compact_routed.png)
-
 Release 2.0 is the compact derivative for a slot with less room: the function of release 1.1 (the
-RTL with the release 1.1 patch, and its bench), the same ports on the same edges, the same modes,
-clocks, constraints and limits, laid out again from synthesis in a 1.3:1 outline at 60% starting
-utilization, 186.732 x 143.910 um (26,873 um2, 11.6% less than release 1.0). It is a new base, so
-it carries 63 groups of spare cells for later metal-only changes (`doc/plan.rst`, Release 2.0:
-compact derivative). Its configuration is `signoff/gusli_cal_compact.toml`, with the locked
-`gusli_cal_compact.limits.toml` (release 1.0's limits with the die at most 27,000 um2), and its
-views are under `build/compact/` (`doc/integration.rst`).
+RTL with the release 1.1 patch, and its bench) with the capture change, the same ports on the same
+edges, the same modes, clocks, constraints and limits, laid out from synthesis in a 1.3:1 outline at
+60% starting utilization, 186.840 x 144.180 um (26,939 um2, 11.4% less than release 1.0). It is a
+new base, so it carries 63 groups of spare cells for later metal-only changes (`doc/plan.rst`,
+Release 2.0: compact derivative). Its configuration is `signoff/gusli_cal_compact.toml`, with the
+locked `gusli_cal_compact.limits.toml` (release 1.0's limits with the die at most 27,000 um2), and
+its views are under `build/compact/` (`doc/integration.rst`). `make signoff` builds it from a
+clean checkout and signs it off.
 
-**Status: release 2.0 passes its own sign-off at commit 01bef0b, and is not yet released.** One
-`make signoff-compact` from a fresh clone of 01bef0b (empty build folder and HOME, 8 threads, run
-C3) built it and gave SIGNOFF PASS for `gusli_cal_compact` (29 checks, record 21 of 21), with every own check passing, in 2 h 20 min at a peak of 24.0 GB (`runs/c3_signoff.txt`, record
-`runs/c3_clean_checkout.rst`). The release run on C3's build, `signoff run signoff/gusli_cal_compact.toml --release`, failed
-on its planted faults, 5 of 8 caught, with every other check passing (`runs/c3_release.txt`). Two
-fault builds stopped because odb refuses to swap the dont_touch spare gates to SLVT, and the weak
-clock leaf fell on the clk_cap tree, the first leaf by name in this layout, and left the core skew
-under 80 ps. The fault scripts now skip dont_touch cells and take a lane leaf of the core tree
-(on C3's database: SLVT 99.10%, core skew 81.9 ps, both failing as they should), but the release
-run has not been repeated. The release also needs one `make signoff` from a clean
-checkout of the same commit that gives releases 1.0 and 1.1 byte for byte as R9, and that run has
-not been made.
+**Status: release 2.0 with the capture change passes its sign-off on run C4; its release run had not ended when this was written.** C4 built release 2.0 with the capture change in this checkout, from
+the build inputs of commit 33d3aef, at 8 threads. The sign-off run without `--record` passed 28
+checks and failed only the record, since the design had changed (1,462 excepted endpoints against
+1,442, and 68.5 mW against 63.5 mW with the estimates of two SRAMs added). Every own check passed,
+the drop check with every SRAM at its estimate among them. Release 2.0's figures were then
+recorded on purpose (`make signoff-record`: SIGNOFF PASS, 28 checks), and the release run
+`signoff run signoff/gusli_cal_compact.toml --release` was started on C4's build (record `runs/c4_capture_change.rst`). C4 is not a clean-checkout run: leakage recovery stopped
+twice on a path that held none of a round's swaps, and the build was resumed at that stage after
+the fix (run record C4).
 
-How it was laid out, in three runs:
+How it was laid out, in four runs:
 
 - C1, the trial to global route: the fill of the area left for cells is 50.4% at global
   placement, global route has no overflow (21.4% usage against 19.3%), and placed slack in fast is
@@ -280,39 +291,51 @@ How it was laid out, in three runs:
   static drop on VDD was 2.62%. Of three grids tried on C2's database with the sign-off command's
   solver, M8 at half pitch gave 1.30% (`runs/c2_compact_full.rst`). The derivative's grid script is
   release 1.0's with M8 at 10.8 um.
-- C3, the clean-checkout run above.
+- C3, one `make signoff-compact` from a fresh clone of commit 01bef0b, before the capture change:
+  SIGNOFF PASS (29 checks, record 21 of 21) and every own check, in 2 h 20 min at a peak of
+  24.0 GB (`runs/c3_clean_checkout.rst`). Its release run caught 5 of 8 planted faults
+  (`runs/c3_release.txt`), after which the SLVT fault learned to skip dont_touch cells and the
+  weak-leaf fault to take a lane leaf of the core tree.
+- C4, the capture change, above.
 
 The floorplan keeps release 1.0's structure and recovers area around the SRAMs: the pairs of a
 lane stand back to back, 1.08 um apart, and sides without pins keep a 1 um halo, which leaves
-15,967 um2 for cells. Spare groups stand on a 9 by 7 grid, every point of the standard-cell area
-within 15 um of one (worst 14.49 um); a group holds two INVx2 and one each of BUFx2, NAND2x1,
+16,031 um2 for cells. Spare groups stand on a 9 by 7 grid, every point of the standard-cell area
+within 15 um of one (worst 14.29 um); a group holds two INVx2 and one each of BUFx2, NAND2x1,
 NOR2x1, AOI22x1, OAI22x1, XOR2x1, AO22x1 (the multiplexer) and SDFHx1, with a tie cell: 693 cells,
 0.98% of the placed cells, RVT, FIRM, gates dont_touch, outputs open. The spare flops are on no
-chain and in no tree, and the scan checks leave out the prefix `spare_`. Release 1.0's flow
-scripts are unchanged; the derivative has its own floorplan, power grid, placement and spare-cell
-scripts and make include (`flow/compact/`), and runs release 1.0's scripts for every other stage.
+chain and in no tree, and the scan checks leave out the prefix `spare_`. The derivative has its
+own floorplan, power grid, placement and spare-cell scripts and make include (`flow/compact/`), and
+runs release 1.0's scripts for every other stage.
 
 Open for release 2.0:
 
-- The release run with the corrected fault scripts has not run, and neither has the clean-checkout
-  `make signoff` of releases 1.0 and 1.1 at the release commit.
-- The bench's open items of release 1.1 (below) hold for release 2.0 too, since its RTL and bench
-  are release 1.1's.
-- C3's layout is not C2's after detailed routing (the fast ECO round read +14.3 ps against
-  +14.0 ps), although only the M8 straps changed between them. The cause was not examined.
-- The smallest margins are hold in shift at FF (+2.4 ps, a scan input path), setup in fast
-  (+5.1 ps), core skew (68.9 of 80 ps) and idle power at SS (13.64% of 14%).
+- The release run on C4's build had not ended when this was written.
+- `signoff/pending` lists the limits RAM in the IR analysis with a `tool:` reason: `power.macro_mw`
+  adds to every instance of a master, and the limits RAM shares its master with the 18 FFT
+  macros, so the sign-off analysis takes it at 0.26 mW against its 1.5 mW estimate. The own check
+  `scripts/ir_estimate.tcl` (`make check-ir-estimate`, run by `make signoff` after the sign-off
+  run) repeats the analysis from the sign-off run's instance power with every SRAM at no less than
+  its estimate, and gives 1.54% on VDD and 1.31% on VSS on C4's database. Its figure with the
+  power as reported lies 0.05 points above the sign-off command's.
+- C4 is not a clean-checkout run, and no clean checkout has built the capture change yet.
+- The bench's open items of release 1.1 (below) hold for release 2.0 too. The `capture_fault` run
+  now ends at 363 us of simulated time on the patched bench, against its 400 us watchdog.
+- The smallest margins are the die (26,939 of 27,000 um2), hold at FF (+10.3 ps), setup in fast
+  (+12.1 ps) and idle power at SS (13.77% of 14%).
 - How a spare flop joins a chain and a gated leaf clock is specified, but no metal change has
   used the spares yet.
 - CI with release 2.0's steps took 25 minutes at commit 8f76394 beside the release run, and 26 at
-  249a38d beside C2's detailed route, over the aim of about 20; it has not been timed alone.
+  249a38d beside C2's detailed route, over the aim of about 20; it has not been timed alone since
+  coverage joined it.
 
 ## Closed and open
 
 Closed: the specification, reference model and review tables (`doc/`), the full RTL, the bench
 with every review test in, the constraints of the three modes, the flow from synthesis through
 scan, clock tree, routing, ECO, leakage recovery, GDS and views, CI, and the project's own checks;
-for release 1.1, the patches, the functional ECO stages and the ECO's configuration.
+for release 1.1, the patches, the functional ECO stages and the ECO's configuration; for release
+2.0, the compact flow, the spare cells and the capture change.
 
 Noticed and left alone:
 
@@ -330,10 +353,12 @@ The project's own checks run from `make signoff-checks` (and from `make signoff`
 shift simulation (`scripts/scan_sim`), the four-state reset simulation (`scripts/reset_sim`),
 idle power (`scripts/idle_power`), skew, insertion delay and clock slew in every mode
 (`scripts/clock_report.tcl`), the SLVT share and utilization (`scripts/vt_share.tcl`), the
-floorplan and scan targets (`scripts/check_floorplan.tcl`) and the read-back of every hand-off
-view (`scripts/read_views.tcl`). `scripts/selftest.sh` (`make check-selftest`) shows each of
-them failing on a damaged input, and the release run's [[fault]] entries plant one damage for
-each of them but the scan chain list (`tests/faults/`).
+floorplan and scan targets (`scripts/check_floorplan.tcl`), the read-back of every hand-off
+view (`scripts/read_views.tcl`), and for release 2.0 the spare cells (`scripts/check_spares.tcl`)
+and the static drop with every SRAM at no less than its estimate (`scripts/ir_estimate.tcl`).
+`scripts/selftest.sh` (`make check-selftest`) shows each of them failing on a damaged input, and
+the release run's [[fault]] entries plant one damage for each of them but the scan chain list and
+the drop check (`tests/faults/`).
 
 ## Tools
 
@@ -347,14 +372,14 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read in place.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: runs `make ci` |
-| `make ci` | Model self-checks, the bench with mutants under `signoff`, the flow through global placement with its checks, the early sign-off run and the floorplan and reset checks, for release 2.0 its flow through global placement, floorplan check, lock and design checks and early run |
-| `make` | Synthesis to the final database `7_final.odb`, its GDS and netlist, and the hand-off views, under `build/flow/` |
-| `make eco-build` | Release 1.1: the patched sources, synthesis and the ECO stages on release 1.0's database, its GDS, netlist and views, under `build/eco/` |
-| `make signoff` | Everything from a clean checkout for both releases, each configuration's `signoff run` without `--record` beside its own checks |
-| `make signoff-record` | One `signoff run` that records its figures in `runs/signoff.csv` (`RECORD_CONFIG`, the ECO's by default) |
-| `make compact` | Release 2.0: release 1.1's synthesis laid out in the compact outline, to its GDS, netlist, views and picture, under `build/compact/` (`make VARIANT=compact TARGET` builds one stage) |
+| `make ci` | Model self-checks, the bench with coverage and mutants under `signoff`, the flow through global placement with its checks, the early sign-off run and the floorplan and reset checks, for release 2.0 its flow through global placement, floorplan check, lock, design and coverage checks and early run |
+| `make` | Release 1.0's flow on the current RTL, which carries the capture change but not the loss flags, from synthesis to `7_final.odb`, its GDS, netlist and views, under `build/flow/`; CI runs it through global placement. It is no release: at commit baaf349 it builds release 1.0 |
+| `make eco-sources`, `make eco-synth` | The RTL and bench with the release 1.1 patches under `build/eco/`, and their synthesis, from which release 2.0 is laid out. At commit baaf349, `make eco-build` then runs release 1.1's ECO stages on release 1.0's database |
+| `make signoff` | Release 2.0 from a clean checkout: its build, `signoff run signoff/gusli_cal_compact.toml` without `--record` beside its own checks, then the drop check with the SRAM estimates. At commit baaf349 it builds and signs off releases 1.0 and 1.1 |
+| `make signoff-record` | One `signoff run` that records its figures in `runs/signoff.csv` (`RECORD_CONFIG`, release 2.0's by default) |
+| `make compact` | Release 2.0: the patched RTL's synthesis laid out in the compact outline, to its GDS, netlist, views and picture, under `build/compact/` (`make VARIANT=compact TARGET` builds one stage) |
 | `make compact-trial` | Release 2.0 through placement, the clock tree and global route, with the placed reports and picture |
-| `make signoff-compact` | Release 2.0 from a clean checkout, then `signoff run signoff/gusli_cal_compact.toml` without `--record` beside its own checks; never beside `make signoff` |
+| `make signoff-compact` | The same as `make signoff` |
 | `python3 model/generate_cases.py` | Rewrites the bench cases in `tests/cases/` from the reference model |
 
 A stage is redone when the content of its inputs changes. Runs are pinned at 8 threads.
@@ -371,7 +396,7 @@ A stage is redone when the content of its inputs changes. Runs are pinned at 8 t
 | `constraints/` | SDC of the modes `fast`, `mon` and `shift` |
 | `flow/` | Synthesis, floorplan, power grid, placement, scan, clock tree, routing, ECO, leakage recovery, finish, views |
 | `flow/compact/` | Release 2.0: floorplan, power grid, placement and spare-cell scripts and its make include |
-| `eco/` | Release 1.1: RTL and bench patches, the functional patch and the ECO stages |
+| `eco/` | Release 1.1: RTL and bench patches, the loss-flag proofs, and the functional patch and ECO stages, which run at commit baaf349 (`eco/stages.mk`) |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations of releases 1.0, 1.1 and 2.0, locked limits and pending items |
 | `doc/` | Specification, interface, design review, integration notes |

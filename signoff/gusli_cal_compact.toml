@@ -185,7 +185,7 @@ release = true
 
 [[fault]]
 name = "clock_weak_leaf"
-build = "env FAULT_DB=build/compact/7_final.odb FAULT_LEAF=clkbuf_leaf_*gclk_lane* openroad -no_init -no_splash -exit tests/faults/weak_clock_leaf.tcl"
+build = "env FAULT_DB=build/compact/7_final.odb FAULT_LEAF=clkbuf_leaf_*gclk_lane* FAULT_CELL=HB1xp67_ASAP7_75t_R openroad -no_init -no_splash -exit tests/faults/weak_clock_leaf.tcl"
 command = "env BUILD_DIR=build/compact CHECK_DB=build/compact/7_final.odb CHECK_SPEF=build/compact/views/gusli_cal_SS.spef FLOW_MODE=fast FLOW_CORNER=SS THREADS=4 openroad -no_init -no_splash -exit scripts/clock_report.tcl"
 says = "above 80 ps in domain clk_core"
 needs = ["build/compact/7_final.odb", "build/compact/views/gusli_cal_SS.spef"]

@@ -32,7 +32,8 @@ below).
 
 ## Targets and results
 
-Figures of release 2.0 are from C4 at commit 1f14999. Figures of release 1.1
+Figures of release 2.0 are from C4, built from the inputs of commit 33d3aef and recorded at
+commit 1f14999. Figures of release 1.1
 are from R8 at commit 7281870 and those of release 1.0 from R7 at commit 99f4b54. R9 (commit
 ea9012b) and R10 (commit b825997), each from a clean checkout, gave every one of them again. Timing and power
 figures that involve the SRAMs rest on their typical-only views and are estimates.
@@ -59,7 +60,7 @@ figures that involve the SRAMs rest on their typical-only views and are estimate
 | Hand-off views read back | every view | 14 of 14 | 14 of 14 | 14 of 14 | yes |
 | ECO: cells added / removed / moved, nets rerouted | at most 80 / 15 / 0 / 190 | not an ECO | 58 / 15 / 0 / 177 | | yes |
 | Spare cells (release 2.0) | about 1% of the cells, a group within 15 um of every point | 693 cells, 0.98% of 70,400, worst 14.29 um | | | yes |
-| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 9 of 9 steps pass in 25 minutes at commit 8f76394 beside the release run (26 at 249a38d beside C2's detailed route) | 8 of 8 steps pass in 23 minutes at 4 threads, commit 61b3dd8 (18 minutes at 055543c); the landing CI of b825997 passed in 1,131 s | | yes |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 9 of 9 steps pass in 17 minutes (1,035 s) at commit 421956c, with coverage in every function run, beside a release run and R11's rebuild | 8 of 8 steps pass in 23 minutes at 4 threads, commit 61b3dd8 (18 minutes at 055543c); the landing CI of b825997 passed in 1,131 s | | yes |
 
 Skew and insertion delay per domain and clock port of release 1.0, from `make check-clocks` on R7
 (ps; "no sinks" where that clock reaches no register of the domain in that mode). R8 differs by at
@@ -325,9 +326,8 @@ Open for release 2.0:
   (+12.1 ps) and idle power at SS (13.77% of 14%).
 - How a spare flop joins a chain and a gated leaf clock is specified, but no metal change has
   used the spares yet.
-- CI with release 2.0's steps took 25 minutes at commit 8f76394 beside the release run, and 26 at
-  249a38d beside C2's detailed route, over the aim of about 20; it has not been timed alone since
-  coverage joined it.
+- CI, with coverage now in each function run, took 17 minutes at commit 421956c beside a release
+  run and R11's rebuild. It has not been timed alone.
 
 ## Closed and open
 

@@ -296,4 +296,5 @@ every cycle, above the specification's estimates of 1.5 mW per 256x32 and 2.5 mW
 analysis adds their whole 2.5 mW estimate to it. The limits RAM shares its master with the busy
 macros and stays at 0.26 mW there, so the project's own drop check repeats the analysis with every
 SRAM at no less than its estimate. On release 2.0 (run C4) the sign-off analysis gives 1.50% on
-VDD and 1.25% on VSS, and the own check 1.54% and 1.31%.
+VDD and 1.25% on VSS, and the own check 1.54% and 1.31%. On releases 1.0 and 1.1 (run R11) they
+give 2.07% and 1.90%, and 2.18% and 2.01%.

@@ -162,6 +162,15 @@ parasitics and the sign-off command's own timing.
      - 0
      - 0
      - 70,383 cells, 9,392.1 um2, 66.1%
+   * - R11
+     - baaf349
+     - releases 1.0 and 1.1 rebuilt from an empty build folder (``make eco-build``), then power and IR with the SRAM estimates
+     - as R7 and R8
+     - 0
+     - as R7 and R8
+     - 0
+     - 0
+     - as R7 and R8
    * - C4
      - 33d3aef
      - release 2.0 with the capture change, working checkout, resumed at leakage recovery: sign-off 28 pass and record fails (design changed), recorded, every own check
@@ -185,4 +194,5 @@ lines of those sign-off runs and the summary lines of the project's checks.
 are C1 onwards: ``c1_compact_trial.rst``, ``c2_compact_full.rst``, ``c3_clean_checkout.rst`` with
 ``c3_signoff.txt``, and ``c3_release.txt``, the release run on C3's build (5 of 8 faults caught).
 ``c4_capture_change.rst`` is release 2.0 with the capture change, and ``c4_release.txt`` its
-release run.
+release run. ``r11_ir_estimates.rst`` is the static drop of releases 1.0 and 1.1 with the SRAMs at
+their estimates, on databases rebuilt at commit baaf349.

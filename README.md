@@ -180,9 +180,10 @@ file:
   capture's first frame start captures the next frame, and STATUS.FAULT stays 0. The bench of this
   commit fails on release 1.0's RTL (run record C4), and release 1.1's capture logic is the same.
 - Their sign-off IR analysis took the three sequencer SRAMs at about 0.26 mW from the kit's model.
-  R11 rebuilt both databases at commit baaf349 and analysed them again with the microprogram and
-  results RAMs at their estimates added and, by the own drop check, with every SRAM at no less
-  than its estimate. That run had not ended when this was written.
+  R11 rebuilt both databases at commit baaf349 and analysed them again. With the microprogram and
+  results RAMs' estimates added, the sign-off analysis gives 2.07% on VDD and 1.90% on VSS for
+  both releases (2.03% and 1.86% as released), and the own drop check with every SRAM at no less
+  than its estimate gives 2.18% and 2.01%, under the 2.5% limit (`runs/r11_ir_estimates.rst`).
 
 ## Release 1.1
 

@@ -165,12 +165,12 @@ parasitics and the sign-off command's own timing.
    * - R11
      - baaf349
      - releases 1.0 and 1.1 rebuilt from an empty build folder (``make eco-build``), then power and IR with the SRAM estimates
-     - as R7 and R8
-     - 0
-     - as R7 and R8
-     - 0
-     - 0
-     - as R7 and R8
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not checked
+     - not counted
    * - C4
      - 33d3aef
      - release 2.0 with the capture change, working checkout, resumed at leakage recovery: sign-off 28 pass and record fails (design changed), recorded, every own check

@@ -269,10 +269,13 @@ flow and run-time cases worked through it. Four findings stand.
        threads on 15 cores and 40 of the 48 GB for two detailed routes. R10's databases already
        differed from R9's when the machine was shared.
      - high
-     - make signoff stays releases 1.0 and 1.1. Release 2.0 has its own clean-checkout target,
-       make signoff-compact, and the two never run side by side at full thread counts.
-     - The two clean-checkout runs at the release commit, each with its time and peak memory in
-       its run record
+     - Release 2.0 has its own clean-checkout target, make signoff-compact, and the two never run
+       side by side at full thread counts. Since the capture change, make signoff is release
+       2.0's target, and releases 1.0 and 1.1 are built and signed off by make signoff at commit
+       baaf349.
+     - C3 for release 2.0 before the capture change and R10 for releases 1.0 and 1.1, each with
+       its time and peak memory in its run record. No clean checkout has built the capture
+       change yet.
    * - DR2-2
      - The 2 um halos take about 3,860 um2, which does not shrink with the outline. The area left
        for cells falls to about 14,590 um2, the routed cells would fill about 66% of it, release
@@ -300,5 +303,7 @@ flow and run-time cases worked through it. Four findings stand.
      - medium
      - Release 1.0's scripts stay as they are. The derivative has its own floorplan, placement and
        spare-cell scripts, make include and build folder, and reuses the unchanged stage scripts.
-     - make signoff from a clean checkout at the release commit, with releases 1.0 and 1.1 byte for
-       byte as R9 and both record checks matching
+       Leakage recovery changed later, for C4, once releases 1.0 and 1.1 had moved to commit
+       baaf349.
+     - R10 (releases 1.0 and 1.1 byte for byte as R9 at the build inputs of baaf349), and R11,
+       whose rebuild at baaf349 gave release 1.1's routed picture byte for byte

@@ -10,8 +10,9 @@ Hand-off views
 --------------
 
 Integration takes the views of release 1.1 for the full-size slot. They are written from the ECO
-database by ``make eco-build`` and land under ``build/eco/`` (``views/`` and ``7_final.*``). The
-views under ``build/flow/``, from ``make views``, are release 1.0. A slot with less room takes
+database by ``make eco-build`` at commit baaf349 and land under ``build/eco/`` (``views/`` and
+``7_final.*``). The views under ``build/flow/``, from ``make views`` at that commit, are release
+1.0. Neither carries the capture change. A slot with less room takes
 release 2.0, the compact derivative with the same function, ports and modes in a 186.840 x
 144.180 um outline, whose views ``make compact`` writes under ``build/compact/``. Its pins lie on
 the same edges in the same groups as in release 1.1, but at other positions, so its abstract and

@@ -937,7 +937,10 @@ testbench prints a note in place of this check.
      - Full-scale tone under a rectangular and a Hann window, bit for bit with the model.
    * - ``capture_fault``
      - cap_rst_n alone in mid-capture and a missing sample: fault seen, capture repeated by the
-       microprogram, frame alignment kept, DROP_COUNT.
+       microprogram, frame alignment kept, DROP_COUNT. The sample of the first frame start lost
+       on channel 0, on channel 3, on every channel and by a full FIFO on channel 2, with a first
+       frame unlike the others: the late channel's kept results from the next frame, fault and
+       retry, and no fault when every channel misses it.
    * - ``failing``
      - A step outside its limits: FAIL, alarm, ALARM_CLR, trims.
    * - ``halt_load``

@@ -32,7 +32,8 @@ releases 1.0 and 1.1 beside it (8 threads, at lower priority) from 16:57 on (UTC
     17:53  recovery, GDS, finish, views and picture done
     17:54  make signoff (signoff run without --record beside the own checks), 22 min 53 s
     18:20  make signoff-record, 22 min 40 s
-    18:44  signoff run signoff/gusli_cal_compact.toml --release -j 6
+    18:44  signoff run signoff/gusli_cal_compact.toml --release -j 6, 7 of 8 faults caught
+    19:37  the same after the weak-leaf fault's change, SIGNOFF PASS
 
 The build's largest process reached 25,420,664 kB (the detailed router). The machine's used
 memory, sampled every 30 s, peaked at 44,257 MB at 17:56, when the sign-off run, R11's detailed
@@ -179,9 +180,31 @@ shift and repaired nothing in mon and fast.
 The outline follows the synthesized area at 60%, so the die grew by 66 um2 with the capture
 change and stands 61 um2 under the 27,000 um2 limit.
 
+Release run
+-----------
+
+The first release run on C4's build (18:44, commit 1f14999) passed every check but the faults,
+where it caught 7 of 8::
+
+    FAIL  faults       7 of 8 items passed, 1411 s
+            fail clock_weak_leaf: the command exited with 0 and did not print 'above 80 ps in domain clk_core'
+
+The fault puts an RVT BUFx2 in place of the first lane leaf of the core tree. On C3 that gave
+81.9 ps, but C4's core skew is 62.5 ps, and the weak leaf raised it to 74.2 ps (latest arrival
+328.3 ps against 316.6). Release 2.0's entry now names a hold buffer, HB1xp67, for that leaf
+(``FAULT_CELL``), which gives 156.7 ps and 410.8 ps of insertion on a copy of C4's database. The
+second release run, at commit b8bb3f0 on the same build, gave (``c4_release.txt``)::
+
+    PASS  faults       8 of 8 items passed, 1418 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gusli_cal_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+in 49 min 41 s at -j 6, its largest process at 9,156,256 kB.
+
 Not checked
 -----------
 
 C4 is not a clean-checkout run. The build was resumed at leakage recovery after its fix, and the
-drop check ran by hand after the sign-off run. Gate-level runs of the new bench cases ran only
-within the sign-off command's gate-level check.
+drop check ran by hand after the sign-off run. In the release run, ``capture_fault`` with the new
+cases and ``clock_switch`` passed on the RTL and in each of the four gate-level runs on the
+synthesized and on the final netlist.

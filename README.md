@@ -321,8 +321,11 @@ runs release 1.0's scripts for every other stage.
 
 Open for release 2.0:
 
-- The release run rests on C4, which is not a clean-checkout run (below), and no clean checkout
+- The release run rests on C4, which is not a clean-checkout run (above), and no clean checkout
   has built the capture change yet.
+- Leakage recovery takes a fast round back whole where a path under the margin holds none of the
+  round's swaps. In C4 that cost one round of 1,817 swaps, and the finer cause, a mid-level clock
+  net that drives registers, is not traced by the script.
 - `signoff/pending` lists the limits RAM in the IR analysis with a `tool:` reason: `power.macro_mw`
   adds to every instance of a master, and the limits RAM shares its master with the 18 FFT
   macros, so the sign-off analysis takes it at 0.26 mW against its 1.5 mW estimate. The own check
@@ -330,12 +333,17 @@ Open for release 2.0:
   run) repeats the analysis from the sign-off run's instance power with every SRAM at no less than
   its estimate, and gives 1.54% on VDD and 1.31% on VSS on C4's database. Its figure with the
   power as reported lies 0.05 points above the sign-off command's.
-- The bench's open items of release 1.1 (below) hold for release 2.0 too. The `capture_fault` run
-  now ends at 363 us of simulated time on the patched bench, against its 400 us watchdog.
+- The bench's open items of release 1.1 (Release 1.1, above) stand for release 2.0 too. The other
+  draws of mutants were not repeated with this commit's bench. The `capture_fault` run now ends at
+  363 us of simulated time on the patched bench, against its 400 us watchdog.
 - The smallest margins are the die (26,939 of 27,000 um2), hold at FF (+10.3 ps), setup in fast
   (+12.1 ps) and idle power at SS (13.77% of 14%).
 - How a spare flop joins a chain and a gated leaf clock is specified, but no metal change has
   used the spares yet.
+- The reference model covers one lost frame start per capture. A second loss at the restart's
+  frame start is not modelled, and no bench case makes one.
+- The bench checks every strobe against 15 ns and stops no clock under a strobe, so the interface
+  note's 45 ns bound for that case is derived from the RTL, not tested.
 - CI, with coverage now in each function run, took 17 minutes at commit 421956c beside a release
   run and R11's rebuild. It has not been timed alone.
 

@@ -61,7 +61,7 @@ figures that involve the SRAMs rest on their typical-only views and are estimate
 | Hand-off views read back | every view | 14 of 14 | 14 of 14 | 14 of 14 | yes |
 | ECO: cells added / removed / moved, nets rerouted | at most 80 / 15 / 0 / 190 | not an ECO | 58 / 15 / 0 / 177 | | yes |
 | Spare cells (release 2.0) | about 1% of the cells, a group within 15 um of every point | 693 cells, 0.98% of 70,400, worst 14.29 um | | | yes |
-| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 9 of 9 steps pass in 17 minutes (1,035 s) at commit 421956c, with coverage in every function run, beside a release run and R11's rebuild | 8 of 8 steps pass in 23 minutes at 4 threads, commit 61b3dd8 (18 minutes at 055543c); the landing CI of b825997 passed in 1,131 s | | yes |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | about 20 minutes | 9 of 9 steps pass in 16 minutes (986 s) at commit 4ef0e11, alone on the machine, with coverage in every function run (1,035 s at 421956c beside a release run) | 8 of 8 steps pass in 23 minutes at 4 threads, commit 61b3dd8 (18 minutes at 055543c); the landing CI of b825997 passed in 1,131 s | | yes |
 
 Skew and insertion delay per domain and clock port of release 1.0, from `make check-clocks` on R7
 (ps; "no sinks" where that clock reaches no register of the domain in that mode). R8 differs by at
@@ -344,8 +344,6 @@ Open for release 2.0:
   frame start is not modelled, and no bench case makes one.
 - The bench checks every strobe against 15 ns and stops no clock under a strobe, so the interface
   note's 45 ns bound for that case is derived from the RTL, not tested.
-- CI, with coverage now in each function run, took 17 minutes at commit 421956c beside a release
-  run and R11's rebuild. It has not been timed alone.
 
 ## Closed and open
 

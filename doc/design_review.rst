@@ -127,7 +127,7 @@ A later reading of the plan found six more cases.
    * - Mask cutting a pulse
      - A loss decision on a clock that is still running can apply the mask in its high phase
        and cut a live clk_fast pulse.
-     - The enable is forced low first, the mask follows two monitor cycles later, and the mask
+     - The enable is forced low first, the mask follows three monitor cycles later, and the mask
        is released only after the lost clock has toggled with its enable low.
      - Fixed in the design. Test ``fast_loss`` passes. The mask timing is not checked by
        static timing, since the loss force is asynchronous to the lost clock.

@@ -106,7 +106,7 @@ reason = "single-bit levels: the capture window into clk_cap and CTRL.MON into t
 scheme = "other"
 from = ["clocks.fast_monitor.force_off", "clocks.safe_monitor.force_off"]
 to = ["clocks.fast_gate.icg*", "clocks.safe_gate.icg*"]
-reason = "a loss force closes the gate of a source that the other clock has seen stopped for 8 cycles, so the gate's own clock gives no edge to synchronize it; the mask follows only after two more cycles"
+reason = "a loss force closes the gate of a source that the other clock has seen stopped for 8 cycles, so the gate's own clock gives no edge to synchronize it; the mask follows only after three more cycles"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -332,7 +332,9 @@ Open for release 2.0:
   `scripts/ir_estimate.tcl` (`make check-ir-estimate`, run by `make signoff` after the sign-off
   run) repeats the analysis from the sign-off run's instance power with every SRAM at no less than
   its estimate, and gives 1.54% on VDD and 1.31% on VSS on C4's database. Its figure with the
-  power as reported lies 0.05 points above the sign-off command's.
+  power as reported lies 0.05 points above the sign-off command's. Tried again with signoff 1.6d
+  on 2026-12-27: a `power.macro_mw` key that names the limits RAM's instance
+  (`sequencer_unit.limits_ram.macro`) is refused as not a macro of the layout, so the row stays.
 - The bench's open items of release 1.1 (Release 1.1, above) stand for release 2.0 too. The other
   draws of mutants were not repeated with this commit's bench. The `capture_fault` run now ends at
   363 us of simulated time on the patched bench, against its 400 us watchdog.
